@@ -2,6 +2,19 @@ source flow/common.tcl
 source flow/route_settings.tcl
 
 read_db $build/7_groute.odb
+
+# the tree stage leaves one copy of the same clock rule for every call of the
+# tree builder; every clock net takes the first, so that the routed database
+# and its DEF carry one rule in use
+set clock_rules [[ord::get_db_block] getNonDefaultRules]
+if {[llength $clock_rules] > 1} {
+  set clock_rule [lindex $clock_rules 0]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule $clock_rule
+    }
+  }
+}
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -49,10 +49,13 @@ proc phase_of {net} {
   return ""
 }
 
-# shift group of every scan flip-flop, from the gate that clocks it
+# shift group of every scan flip-flop, from the gate that clocks it, and
+# the flip-flops whose gate takes its clock from the hclk mux
 set gate_group [dict create]
+set gate_hclk [dict create]
 set groups [dict create 0 {} 1 {} 2 {} 3 {}]
 set unshifted {}
+set hclk_flops [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop} continue
   set gate [source_of [[$inst findITerm CLK] getNet]]
@@ -62,8 +65,13 @@ foreach inst [$block getInsts] {
     if {![dict exists $gate_group $gate]} {
       set enable [source_of [[$gate findITerm SE] getNet]]
       dict set gate_group $gate [expr {$enable eq "" ? "" : [phase_of [$enable getNet]]}]
+      set clock [source_of [[$gate findITerm CLK] getNet]]
+      dict set gate_hclk $gate [expr {$clock ne "" && [string match u_hclk_mux* [[$clock getInst] getName]]}]
     }
     set group [dict get $gate_group $gate]
+    if {[dict get $gate_hclk $gate]} {
+      dict set hclk_flops $inst 1
+    }
   }
   if {$group eq ""} {
     lappend unshifted $inst
@@ -137,6 +145,21 @@ foreach group {0 1 2 3} {
   foreach band [halves [lsort -command by_y $items]] {
     foreach half [halves [lsort -command by_x $band]] {
       set ordered [lmap item [serpentine $half] {lindex $item 0}]
+
+      # in shift the hclk tree runs from vclk through the mux with far less
+      # insertion than the vclk tree, so a link from an hclk flip-flop to a
+      # vclk one would miss hold by the difference; the region's hclk
+      # flip-flops come last, where the one crossing runs from late to early
+      set vclk_part {}
+      set hclk_part {}
+      foreach inst $ordered {
+        if {[dict exists $hclk_flops $inst]} {
+          lappend hclk_part $inst
+        } else {
+          lappend vclk_part $inst
+        }
+      }
+      set ordered [concat $vclk_part $hclk_part]
       set last [expr {[llength $ordered] - 1}]
       while {$last > 0 && [string match $synchronizer_first [[lindex $ordered $last] getName]]} {
         incr last -1
@@ -253,6 +276,7 @@ foreach chain [dict keys $chains] {
 }
 set summary [open $reports/scan.txt w]
 puts $summary "scan flip-flops [tcl::mathop::+ {*}$lengths], tie cells removed $removed"
+puts $summary "hclk flip-flops [dict size $hclk_flops], last in their chains"
 puts $summary "chain lengths [join $lengths { }]"
 puts $summary [format "stitched wire %.0f um between flip-flops" [expr {double($wire) / $dbu}]]
 puts $summary [format "longest %d, shortest %d, spread %.1f%%" [tcl::mathfunc::max {*}$lengths] [tcl::mathfunc::min {*}$lengths] \
