@@ -17,7 +17,9 @@ estimate_parasitics -placement
 # the next one's scan input; the functional session does not time these
 set summary [open $reports/shift_hold.txt w]
 puts $summary [format "shift hold WNS %.1f ps before repair" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization -verbose
+# capped at a tenth of the instances, so that a link the repair cannot mend
+# ends the stage with its slack reported instead of buffering without end
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization -max_buffer_percent 10 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
