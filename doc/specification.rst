@@ -542,7 +542,13 @@ The chains are stitched after placement by the scan stage
 gate that clocks it and the ``scan_phase`` bit on that gate's test enable,
 and stops on a scan flip-flop behind no shift gate. Each group is split into
 four regions of equal count, two bands by height and two halves by width, and
-each region is one chain, ordered as a serpentine over bands of rows. Chain
+each region is one chain, ordered as a serpentine over bands of rows, with
+the region's ``hclk`` flip-flops moved to its end. In shift the ``hclk``
+domain takes ``vclk`` through the clock mux and its short tree, so its
+flip-flops see the shift edge well before the ``vclk`` flip-flops do. A link
+from an ``hclk`` flip-flop into a ``vclk`` one would therefore miss hold by
+about the difference in insertion, while the one link the other way is safe.
+Chain
 ``k = 4 * g + c`` of group ``g`` runs from ``scan_in[k]`` to ``scan_out[k]``,
 so no chain leaves its group and the chains of a group differ by at most one
 flip-flop. Groups of 4386 to 4479 would give chains of 1096 to 1120, 2.2%
