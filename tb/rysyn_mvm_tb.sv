@@ -659,30 +659,68 @@ module rysyn_mvm_tb;
     endtask
 
     // stripes
-    task automatic write_config(stripe_config config_);
-      reg_write(REG_STRIPE_X0, {22'd0, config_.stripe_x0});
-      reg_write(REG_SRC_WORDS, {25'd0, config_.src_words});
-      reg_write(REG_SRC_ROWS, {22'd0, config_.src_rows});
-      reg_write(REG_VAR_THRESH, {16'd0, config_.var_thresh});
+    function automatic void config_registers(stripe_config config_, output bit [11:0] addresses[$],
+                                             output bit [31:0] values[$]);
+      addresses = '{REG_STRIPE_X0, REG_SRC_WORDS, REG_SRC_ROWS, REG_VAR_THRESH};
+      values = '{{22'd0, config_.stripe_x0}, {25'd0, config_.src_words}, {22'd0, config_.src_rows},
+                 {16'd0, config_.var_thresh}};
       for (int r = 0; r < RENDITIONS; r++) begin
-        reg_write(rend_register(r, 0), config_.rend_ctrl(r));
-        reg_write(rend_register(r, 1), config_.rend_cols(r));
-        reg_write(rend_register(r, 2), config_.rend_rows(r));
-        reg_write(rend_register(r, 3), config_.rend_scale(r));
+        addresses.push_back(rend_register(r, 0));
+        values.push_back(config_.rend_ctrl(r));
+        addresses.push_back(rend_register(r, 1));
+        values.push_back(config_.rend_cols(r));
+        addresses.push_back(rend_register(r, 2));
+        values.push_back(config_.rend_rows(r));
+        addresses.push_back(rend_register(r, 3));
+        values.push_back(config_.rend_scale(r));
       end
+    endfunction
+
+    // the settings go as one pipelined sequence, each transfer checked as a single one
+    task automatic write_config(stripe_config config_);
+      bit [11:0] addresses[$];
+      bit [31:0] values[$];
+      int ids[$];
+      bit pipelined = ahb_pipelined;
+      config_registers(config_, addresses, values);
+      ahb_pipelined = 1'b1;
+      foreach (addresses[n]) begin
+        int id;
+        ahb_post(1'b1, addresses[n], values[n], 3'd2, 1'b0, 0, id);
+        ids.push_back(id);
+      end
+      foreach (ids[n]) begin
+        ahb_result_t result;
+        ahb_collect(ids[n], result);
+        if (result.lost || result.error || result.waits != 0)
+          fail($sformatf("write 0x%03h = 0x%08h: lost %0d error %0d after %0d wait states", addresses[n], values[n],
+                         result.lost, result.error, result.waits));
+      end
+      ahb_pipelined = pipelined;
     endtask
 
     task automatic check_config(stripe_config config_, string what);
-      reg_expect(REG_STRIPE_X0, {22'd0, config_.stripe_x0}, '1, what);
-      reg_expect(REG_SRC_WORDS, {25'd0, config_.src_words}, '1, what);
-      reg_expect(REG_SRC_ROWS, {22'd0, config_.src_rows}, '1, what);
-      reg_expect(REG_VAR_THRESH, {16'd0, config_.var_thresh}, '1, what);
-      for (int r = 0; r < RENDITIONS; r++) begin
-        reg_expect(rend_register(r, 0), config_.rend_ctrl(r), '1, what);
-        reg_expect(rend_register(r, 1), config_.rend_cols(r), '1, what);
-        reg_expect(rend_register(r, 2), config_.rend_rows(r), '1, what);
-        reg_expect(rend_register(r, 3), config_.rend_scale(r), '1, what);
+      bit [11:0] addresses[$];
+      bit [31:0] values[$];
+      int ids[$];
+      bit pipelined = ahb_pipelined;
+      config_registers(config_, addresses, values);
+      ahb_pipelined = 1'b1;
+      foreach (addresses[n]) begin
+        int id;
+        ahb_post(1'b0, addresses[n], '0, 3'd2, 1'b0, 0, id);
+        ids.push_back(id);
       end
+      foreach (ids[n]) begin
+        ahb_result_t result;
+        ahb_collect(ids[n], result);
+        if (result.lost || result.error || result.waits != 0)
+          fail($sformatf("read 0x%03h%s: lost %0d error %0d after %0d wait states", addresses[n], what, result.lost,
+                         result.error, result.waits));
+        else if (result.rdata != values[n])
+          fail($sformatf("register 0x%03h%s reads 0x%08h, expected 0x%08h", addresses[n], what, result.rdata, values[n]));
+      end
+      ahb_pipelined = pipelined;
     endtask
 
     task automatic check_config_cleared(string what);
