@@ -357,6 +357,9 @@ module rysyn_mvm_tb;
 
   ahb_request_t ahb_requests[$];
   ahb_result_t ahb_results[int];
+
+  // register contents as the slave's OKAY word writes left them; an address not held reads as its reset value, 0
+  bit [31:0] register_values[bit [11:0]];
   int ahb_next_id = 0;
   bit ahb_pipelined = 1'b0;
   int idle_select_percent = 30;
@@ -387,6 +390,7 @@ module rysyn_mvm_tb;
     held_in_reset = 1'b0;
 
     if (!hrst_n) begin
+      register_values.delete();
       if (hclk_cycle > 3 && !ahb_hreadyout)
         fail("ahb_hreadyout low while hrst_n is low");
       if (ahb_data_busy && !ahb_data_request.foreign)
@@ -411,6 +415,8 @@ module rysyn_mvm_tb;
             if (ahb_hresp && !ahb_error_first)
               fail($sformatf("ERROR response to 0x%03h without its first cycle", ahb_data_request.address));
             ahb_complete(ahb_data_request.id, ahb_hrdata, ahb_hresp, ahb_data_waits, ahb_plain_waits, 1'b0);
+            if (ahb_data_request.write && ahb_data_request.size == 3'd2 && !ahb_hresp)
+              register_values[ahb_data_request.address] = ahb_data_request.wdata;
           end
           ahb_data_busy = 1'b0;
         end else begin
@@ -676,51 +682,67 @@ module rysyn_mvm_tb;
       end
     endfunction
 
-    // the settings go as one pipelined sequence, each transfer checked as a single one
+    // the settings that differ from the registers go as one pipelined sequence, each transfer checked as a single
+    // one; the model reads every setting, so a register left wrong shows as a record that differs
     task automatic write_config(stripe_config config_);
       bit [11:0] addresses[$];
       bit [31:0] values[$];
+      bit [11:0] written[$];
+      bit [31:0] wdata[$];
       int ids[$];
       bit pipelined = ahb_pipelined;
       config_registers(config_, addresses, values);
       ahb_pipelined = 1'b1;
       foreach (addresses[n]) begin
         int id;
+        if ((register_values.exists(addresses[n]) ? register_values[addresses[n]] : 32'h0) == values[n])
+          continue;
         ahb_post(1'b1, addresses[n], values[n], 3'd2, 1'b0, 0, id);
         ids.push_back(id);
+        written.push_back(addresses[n]);
+        wdata.push_back(values[n]);
       end
       foreach (ids[n]) begin
         ahb_result_t result;
         ahb_collect(ids[n], result);
         if (result.lost || result.error || result.waits != 0)
-          fail($sformatf("write 0x%03h = 0x%08h: lost %0d error %0d after %0d wait states", addresses[n], values[n],
+          fail($sformatf("write 0x%03h = 0x%08h: lost %0d error %0d after %0d wait states", written[n], wdata[n],
                          result.lost, result.error, result.waits));
       end
       ahb_pipelined = pipelined;
     endtask
 
-    task automatic check_config(stripe_config config_, string what);
-      bit [11:0] addresses[$];
-      bit [31:0] values[$];
+    // reads back to back, each checked as a single one
+    task automatic read_registers(bit [11:0] addresses[$], output bit [31:0] values[$]);
       int ids[$];
       bit pipelined = ahb_pipelined;
-      config_registers(config_, addresses, values);
       ahb_pipelined = 1'b1;
       foreach (addresses[n]) begin
         int id;
         ahb_post(1'b0, addresses[n], '0, 3'd2, 1'b0, 0, id);
         ids.push_back(id);
       end
+      values.delete();
       foreach (ids[n]) begin
         ahb_result_t result;
         ahb_collect(ids[n], result);
+        values.push_back(result.rdata);
         if (result.lost || result.error || result.waits != 0)
-          fail($sformatf("read 0x%03h%s: lost %0d error %0d after %0d wait states", addresses[n], what, result.lost,
+          fail($sformatf("read 0x%03h: lost %0d error %0d after %0d wait states", addresses[n], result.lost,
                          result.error, result.waits));
-        else if (result.rdata != values[n])
-          fail($sformatf("register 0x%03h%s reads 0x%08h, expected 0x%08h", addresses[n], what, result.rdata, values[n]));
       end
       ahb_pipelined = pipelined;
+    endtask
+
+    task automatic check_config(stripe_config config_, string what);
+      bit [11:0] addresses[$];
+      bit [31:0] expected[$];
+      bit [31:0] values[$];
+      config_registers(config_, addresses, expected);
+      read_registers(addresses, values);
+      foreach (addresses[n])
+        if (values[n] != expected[n])
+          fail($sformatf("register 0x%03h%s reads 0x%08h, expected 0x%08h", addresses[n], what, values[n], expected[n]));
     endtask
 
     task automatic check_config_cleared(string what);
@@ -801,11 +823,13 @@ module rysyn_mvm_tb;
 
     task automatic snapshot(output bit [31:0] contrib, output bit [31:0] overflow, output bit [31:0] records);
       bit [31:0] value;
+      bit [31:0] counts[$];
       reg_write(REG_CTRL, CTRL_SNAP);
       poll(REG_STATUS, STATUS_SNAP_READY, STATUS_SNAP_READY, 100, value, "SNAP_READY does not rise");
-      reg_read(REG_SNAP_CONTRIB, contrib);
-      reg_read(REG_SNAP_OVERFLOW, overflow);
-      reg_read(REG_SNAP_RECORDS, records);
+      read_registers('{REG_SNAP_CONTRIB, REG_SNAP_OVERFLOW, REG_SNAP_RECORDS}, counts);
+      contrib = counts[0];
+      overflow = counts[1];
+      records = counts[2];
     endtask
 
     // counters at rest against the model's totals since the last vrst_n
@@ -2346,9 +2370,24 @@ module rysyn_mvm_tb;
       // repeated snapshots never decrease; START with SNAP while BUSY still takes the snapshot
       for (int n = 0; n < 10 && expected_next < expected_records.size(); n++) begin
         if (n == 2) begin
+          int write_id;
+          int read_id;
           reg_read(REG_STATUS, value);
-          reg_write(REG_CTRL, CTRL_START | CTRL_SNAP, 1'b1);
-          reg_read(REG_STATUS, value);
+
+          // STATUS read right behind the write, because the new snapshot can complete within a few cycles
+          ahb_pipelined = 1'b1;
+          ahb_post(1'b1, REG_CTRL, CTRL_START | CTRL_SNAP, 3'd2, 1'b0, 0, write_id);
+          ahb_post(1'b0, REG_STATUS, '0, 3'd2, 1'b0, 0, read_id);
+          ahb_collect(write_id, result);
+          if (result.lost || !result.error || result.plain_waits != 1)
+            fail($sformatf("START with SNAP while BUSY: lost %0d error %0d after %0d plain wait states", result.lost,
+                           result.error, result.plain_waits));
+          ahb_collect(read_id, result);
+          ahb_pipelined = 1'b0;
+          value = result.rdata;
+          if (result.error || result.waits != 0)
+            fail($sformatf("STATUS read behind START with SNAP: error %0d after %0d wait states", result.error,
+                           result.waits));
           if (value & STATUS_SNAP_READY)
             fail("SNAP_READY still set after SNAP with START while BUSY");
           poll(REG_STATUS, STATUS_SNAP_READY, STATUS_SNAP_READY, 100, value, "snapshot with START while BUSY");
