@@ -1800,13 +1800,16 @@ module rysyn_mvm_tb;
     endtask
 
     // a stripe whose fate depends on where a reset met its handshake: all of it or none
-    task automatic settle_probe(bit vclk_reset, bit hclk_reset, string what);
+    task automatic settle_probe(bit vclk_reset, bit hclk_reset, string what, output bit ran);
       bit complete;
       bit [31:0] status;
       bit [31:0] irq;
-      bit ran;
-      repeat (16)
-        @(posedge hclk);
+
+      // after hrst_n, BUSY shows a stripe only once the running flag has crossed again; after vrst_n alone BUSY
+      // stays high until the stripe ends or aborts
+      if (hclk_reset)
+        repeat (16)
+          @(posedge hclk);
       wait_busy_low(3000, status);
       ran = (source_next > 0 || expected_next > 0);
       if (ran) begin
@@ -1817,7 +1820,10 @@ module rysyn_mvm_tb;
         count_contrib += stripe_contrib;
         count_overflow += stripe_overflow;
       end
-      repeat (40)
+
+      // 20 cycles hold two round trips of a four-phase handshake through the two-flop synchronizers, so a late
+      // DONE or ABORT from a handshake that the reset left behind is set by then
+      repeat (20)
         @(posedge hclk);
       reg_read(REG_IRQ_STATUS, irq);
       if (hclk_reset) begin
@@ -1841,6 +1847,15 @@ module rysyn_mvm_tb;
       expected_records.delete();
       expected_next = 0;
       source_armed = 1'b0;
+    endtask
+
+    // the first stripe after a reset, then the counters; a stripe that ran in full after vrst_n alone has already
+    // been that stripe, since the hclk domain kept its state
+    task automatic recover(bit vclk_reset, bit hclk_reset, bit ran, string what);
+      if (vclk_reset && !hclk_reset && ran)
+        check_counters(what);
+      else
+        run_small_stripe(what);
     endtask
 
     // the minimum reset of one or both domains, asserted just after an edge of its own clock
@@ -1905,7 +1920,7 @@ module rysyn_mvm_tb;
         count_contrib += stripe_contrib;
         count_overflow += stripe_overflow;
       end
-      repeat (40)
+      repeat (20)
         @(posedge hclk);
       reg_read(REG_IRQ_STATUS, irq);
       reg_read(REG_STATUS, status);
@@ -1960,10 +1975,11 @@ module rysyn_mvm_tb;
       bit [31:0] contrib;
       bit [31:0] overflow;
       bit [31:0] records;
+      bit ran;
 
-      // from random traffic
+      // from random traffic, each kind twice
       for (int n = 0; n < 6; n++) begin
-        int kind = test_rng.range(0, 2);
+        int kind = n % 3;
         bit v = (kind != 1);
         bit h = (kind != 0);
         config_ = small_config();
@@ -1981,8 +1997,8 @@ module rysyn_mvm_tb;
         wait_hreset_released();
         source_gap_percent = 0;
         hint_ready_percent = 100;
-        settle_probe(v, h, $sformatf("%s from random traffic", kinds[kind]));
-        run_small_stripe($sformatf("after %s from random traffic", kinds[kind]));
+        settle_probe(v, h, $sformatf("%s from random traffic", kinds[kind]), ran);
+        recover(v, h, ran, $sformatf("after %s from random traffic", kinds[kind]));
       end
 
       // over the start handshake
@@ -1997,8 +2013,8 @@ module rysyn_mvm_tb;
           minimum_reset(v, h, 1'b1);
           wait_vreset_released();
           wait_hreset_released();
-          settle_probe(v, h, $sformatf("%s %0d cycles after START", kinds[kind], k));
-          run_small_stripe($sformatf("after %s %0d cycles after START", kinds[kind], k));
+          settle_probe(v, h, $sformatf("%s %0d cycles after START", kinds[kind], k), ran);
+          recover(v, h, ran, $sformatf("after %s %0d cycles after START", kinds[kind], k));
         end
 
       // over the snapshot handshake, in mid-traffic
@@ -2019,12 +2035,12 @@ module rysyn_mvm_tb;
           minimum_reset(v, h, 1'b0);
           wait_vreset_released();
           wait_hreset_released();
-          settle_probe(v, h, $sformatf("%s %0d cycles after SNAP", kinds[kind], k));
+          settle_probe(v, h, $sformatf("%s %0d cycles after SNAP", kinds[kind], k), ran);
           if (!h)
             reg_expect(REG_STATUS, STATUS_SNAP_READY, STATUS_SNAP_READY, " after a reset met a snapshot");
           else
             reg_expect(REG_STATUS, 32'h0, STATUS_SNAP_READY, " after hrst_n met a snapshot");
-          run_small_stripe($sformatf("after %s %0d cycles after SNAP", kinds[kind], k));
+          recover(v, h, ran, $sformatf("after %s %0d cycles after SNAP", kinds[kind], k));
         end
 
       // over the hand-over of a stripe to vclk
@@ -2057,8 +2073,8 @@ module rysyn_mvm_tb;
           minimum_reset(v, h, 1'b0);
           wait_vreset_released();
           wait_hreset_released();
-          settle_probe(v, h, $sformatf("%s %0d cycles after the last record", kinds[kind], k));
-          run_small_stripe($sformatf("after %s %0d cycles after the last record", kinds[kind], k));
+          settle_probe(v, h, $sformatf("%s %0d cycles after the last record", kinds[kind], k), ran);
+          recover(v, h, ran, $sformatf("after %s %0d cycles after the last record", kinds[kind], k));
         end
     endtask
 
