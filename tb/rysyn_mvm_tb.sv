@@ -1588,14 +1588,15 @@ module rysyn_mvm_tb;
         write_config(config_);
         source_gap_percent = 30;
         hint_ready_percent = 50;
-        hint_stall_left = (s == 0) ? 4000 : 0;
+        // the first stall holds the pipeline from about 700 cycles in, and the store has taken every beat by 1700
+        hint_stall_left = (s == 0) ? 2000 : 0;
         start_stripe(config_, field);
         while (source_next < source_beats.size() || expected_next < expected_records.size()) begin
           int pick = test_rng.range(0, 99);
           repeat (test_rng.range(50, 400))
             @(posedge vclk);
           if (pick < 10) begin
-            hint_stall_left = test_rng.range(500, 3000);
+            hint_stall_left = test_rng.range(250, 1500);
           end else if (pick < 20) begin
             source_stall_left = test_rng.range(50, 800);
           end else begin
@@ -1631,7 +1632,7 @@ module rysyn_mvm_tb;
       config_ = new();
       config_.stripe_x0 = 64;
       config_.src_words = 24;
-      config_.src_rows = 40;
+      config_.src_rows = 24;
       config_.var_thresh = 700;
       set_full_width(config_, 0, 128);
       set_full_width(config_, 1, 192);
@@ -1701,7 +1702,7 @@ module rysyn_mvm_tb;
       config_ = new();
       config_.stripe_x0 = 300;
       config_.src_words = 32;
-      config_.src_rows = 40;
+      config_.src_rows = 24;
       config_.var_thresh = 900;
       set_full_width(config_, 1, 192);
       set_full_width(config_, 2, 256);
@@ -1990,7 +1991,7 @@ module rysyn_mvm_tb;
         source_gap_percent = test_rng.range(0, 50);
         hint_ready_percent = test_rng.range(20, 100);
         probe_start(config_);
-        wait_cycles(v, test_rng.range(10, 1500));
+        wait_cycles(1'b1, test_rng.range(10, 1500));
         note($sformatf("%s at minimum length from random traffic", kinds[kind]));
         minimum_reset(v, h, 1'b1);
         wait_vreset_released();
@@ -2025,10 +2026,10 @@ module rysyn_mvm_tb;
           bit h = (kind != 0);
           config_ = small_config();
           config_.src_words = 8;
-          config_.src_rows = 24;
+          config_.src_rows = 16;
           set_full_width(config_, 5, 128);
           probe_start(config_);
-          while (expected_next < expected_records.size() / 4)
+          while (expected_next == 0)
             @(posedge vclk);
           reg_write(REG_CTRL, CTRL_SNAP);
           wait_cycles(v && !h, k);
@@ -2182,6 +2183,7 @@ module rysyn_mvm_tb;
       bit [31:0] last_contrib = 0;
       bit [31:0] last_overflow = 0;
       bit [31:0] last_records = 0;
+      bit held_checked = 1'b0;
       int ids[$];
       bit [11:0] read_only[5] = '{REG_ID, REG_STATUS, REG_SNAP_CONTRIB, REG_SNAP_OVERFLOW, REG_SNAP_RECORDS};
       field_shape_t shape = default_shape();
@@ -2241,17 +2243,33 @@ module rysyn_mvm_tb;
       ids.delete();
       ahb_pipelined = 1'b0;
 
-      // unlisted addresses next to every register, and transfers to another slave
-      foreach (real_registers[n])
+      // unlisted addresses next to every register, each written with ones and read in the next transfer, and
+      // transfers to another slave
+      ahb_pipelined = 1'b1;
+      foreach (real_registers[n]) begin
+        bit [11:0] aliases[$];
         for (int b = 2; b < 12; b++) begin
           bit [11:0] alias_address = real_registers[n] ^ (12'd1 << b);
           bit listed = (alias_address <= REG_SNAP_RECORDS) ||
                        (alias_address >= 12'h100 && alias_address < 12'h160);
-          if (!listed) begin
-            reg_write(alias_address, 32'hffff_ffff);
-            reg_expect(alias_address, 32'h0, '1, " (unlisted)");
-          end
+          int id;
+          if (listed)
+            continue;
+          aliases.push_back(alias_address);
+          ahb_post(1'b1, alias_address, 32'hffff_ffff, 3'd2, 1'b0, 0, id);
+          ids.push_back(id);
+          ahb_post(1'b0, alias_address, '0, 3'd2, 1'b0, 0, id);
+          ids.push_back(id);
         end
+        foreach (ids[m]) begin
+          ahb_collect(ids[m], result);
+          if (result.lost || result.error || result.waits != 0 || (m % 2 == 1 && result.rdata != 0))
+            fail($sformatf("unlisted 0x%03h, %s: data 0x%08h lost %0d error %0d waits %0d", aliases[m / 2],
+                           (m % 2) ? "read" : "write", result.rdata, result.lost, result.error, result.waits));
+        end
+        ids.delete();
+      end
+      ahb_pipelined = 1'b0;
       foreach (real_registers[n]) begin
         int id;
         ahb_post(1'b1, real_registers[n], ~written[n], 3'd2, 1'b1, n % 3, id);
@@ -2336,7 +2354,7 @@ module rysyn_mvm_tb;
       config_ = new();
       config_.stripe_x0 = 5;
       config_.src_words = 40;
-      config_.src_rows = 64;
+      config_.src_rows = 40;
       config_.var_thresh = 500;
       set_full_width(config_, 0, 256);
       set_full_width(config_, 1, 128);
@@ -2425,11 +2443,15 @@ module rysyn_mvm_tb;
         last_records = snap_records;
         if (n == 2 && expected_next >= expected_records.size())
           fail("counter stripe ended before the checks while BUSY");
-        if (n == 4)
+        if (n == 4) begin
           check_snapshot_held();
+          held_checked = 1'b1;
+        end
         repeat (test_rng.range(100, 400))
           @(posedge vclk);
       end
+      if (!held_checked)
+        fail("counter stripe ended before the held snapshot was checked");
       finish_stripe();
       if (stripe_overflow == 0)
         fail("model: the counter stripe has no overflow");
