@@ -2026,10 +2026,10 @@ module rysyn_mvm_tb;
           bit h = (kind != 0);
           config_ = small_config();
           config_.src_words = 8;
-          config_.src_rows = 16;
+          config_.src_rows = 24;
           set_full_width(config_, 5, 128);
           probe_start(config_);
-          while (expected_next == 0)
+          while (expected_next < expected_records.size() / 4)
             @(posedge vclk);
           reg_write(REG_CTRL, CTRL_SNAP);
           wait_cycles(v && !h, k);
