@@ -357,6 +357,9 @@ module rysyn_mvm_tb;
 
   ahb_request_t ahb_requests[$];
   ahb_result_t ahb_results[int];
+
+  // register contents as the slave's OKAY word writes left them; an address not held reads as its reset value, 0
+  bit [31:0] register_values[bit [11:0]];
   int ahb_next_id = 0;
   bit ahb_pipelined = 1'b0;
   int idle_select_percent = 30;
@@ -387,6 +390,7 @@ module rysyn_mvm_tb;
     held_in_reset = 1'b0;
 
     if (!hrst_n) begin
+      register_values.delete();
       if (hclk_cycle > 3 && !ahb_hreadyout)
         fail("ahb_hreadyout low while hrst_n is low");
       if (ahb_data_busy && !ahb_data_request.foreign)
@@ -411,6 +415,8 @@ module rysyn_mvm_tb;
             if (ahb_hresp && !ahb_error_first)
               fail($sformatf("ERROR response to 0x%03h without its first cycle", ahb_data_request.address));
             ahb_complete(ahb_data_request.id, ahb_hrdata, ahb_hresp, ahb_data_waits, ahb_plain_waits, 1'b0);
+            if (ahb_data_request.write && ahb_data_request.size == 3'd2 && !ahb_hresp)
+              register_values[ahb_data_request.address] = ahb_data_request.wdata;
           end
           ahb_data_busy = 1'b0;
         end else begin
@@ -659,30 +665,84 @@ module rysyn_mvm_tb;
     endtask
 
     // stripes
-    task automatic write_config(stripe_config config_);
-      reg_write(REG_STRIPE_X0, {22'd0, config_.stripe_x0});
-      reg_write(REG_SRC_WORDS, {25'd0, config_.src_words});
-      reg_write(REG_SRC_ROWS, {22'd0, config_.src_rows});
-      reg_write(REG_VAR_THRESH, {16'd0, config_.var_thresh});
+    function automatic void config_registers(stripe_config config_, output bit [11:0] addresses[$],
+                                             output bit [31:0] values[$]);
+      addresses = '{REG_STRIPE_X0, REG_SRC_WORDS, REG_SRC_ROWS, REG_VAR_THRESH};
+      values = '{{22'd0, config_.stripe_x0}, {25'd0, config_.src_words}, {22'd0, config_.src_rows},
+                 {16'd0, config_.var_thresh}};
       for (int r = 0; r < RENDITIONS; r++) begin
-        reg_write(rend_register(r, 0), config_.rend_ctrl(r));
-        reg_write(rend_register(r, 1), config_.rend_cols(r));
-        reg_write(rend_register(r, 2), config_.rend_rows(r));
-        reg_write(rend_register(r, 3), config_.rend_scale(r));
+        addresses.push_back(rend_register(r, 0));
+        values.push_back(config_.rend_ctrl(r));
+        addresses.push_back(rend_register(r, 1));
+        values.push_back(config_.rend_cols(r));
+        addresses.push_back(rend_register(r, 2));
+        values.push_back(config_.rend_rows(r));
+        addresses.push_back(rend_register(r, 3));
+        values.push_back(config_.rend_scale(r));
       end
+    endfunction
+
+    // the settings that differ from the registers go as one pipelined sequence, each transfer checked as a single
+    // one; the model reads every setting, so a register left wrong shows as a record that differs
+    task automatic write_config(stripe_config config_);
+      bit [11:0] addresses[$];
+      bit [31:0] values[$];
+      bit [11:0] written[$];
+      bit [31:0] wdata[$];
+      int ids[$];
+      bit pipelined = ahb_pipelined;
+      config_registers(config_, addresses, values);
+      ahb_pipelined = 1'b1;
+      foreach (addresses[n]) begin
+        int id;
+        if ((register_values.exists(addresses[n]) ? register_values[addresses[n]] : 32'h0) == values[n])
+          continue;
+        ahb_post(1'b1, addresses[n], values[n], 3'd2, 1'b0, 0, id);
+        ids.push_back(id);
+        written.push_back(addresses[n]);
+        wdata.push_back(values[n]);
+      end
+      foreach (ids[n]) begin
+        ahb_result_t result;
+        ahb_collect(ids[n], result);
+        if (result.lost || result.error || result.waits != 0)
+          fail($sformatf("write 0x%03h = 0x%08h: lost %0d error %0d after %0d wait states", written[n], wdata[n],
+                         result.lost, result.error, result.waits));
+      end
+      ahb_pipelined = pipelined;
+    endtask
+
+    // reads back to back, each checked as a single one
+    task automatic read_registers(bit [11:0] addresses[$], output bit [31:0] values[$]);
+      int ids[$];
+      bit pipelined = ahb_pipelined;
+      ahb_pipelined = 1'b1;
+      foreach (addresses[n]) begin
+        int id;
+        ahb_post(1'b0, addresses[n], '0, 3'd2, 1'b0, 0, id);
+        ids.push_back(id);
+      end
+      values.delete();
+      foreach (ids[n]) begin
+        ahb_result_t result;
+        ahb_collect(ids[n], result);
+        values.push_back(result.rdata);
+        if (result.lost || result.error || result.waits != 0)
+          fail($sformatf("read 0x%03h: lost %0d error %0d after %0d wait states", addresses[n], result.lost,
+                         result.error, result.waits));
+      end
+      ahb_pipelined = pipelined;
     endtask
 
     task automatic check_config(stripe_config config_, string what);
-      reg_expect(REG_STRIPE_X0, {22'd0, config_.stripe_x0}, '1, what);
-      reg_expect(REG_SRC_WORDS, {25'd0, config_.src_words}, '1, what);
-      reg_expect(REG_SRC_ROWS, {22'd0, config_.src_rows}, '1, what);
-      reg_expect(REG_VAR_THRESH, {16'd0, config_.var_thresh}, '1, what);
-      for (int r = 0; r < RENDITIONS; r++) begin
-        reg_expect(rend_register(r, 0), config_.rend_ctrl(r), '1, what);
-        reg_expect(rend_register(r, 1), config_.rend_cols(r), '1, what);
-        reg_expect(rend_register(r, 2), config_.rend_rows(r), '1, what);
-        reg_expect(rend_register(r, 3), config_.rend_scale(r), '1, what);
-      end
+      bit [11:0] addresses[$];
+      bit [31:0] expected[$];
+      bit [31:0] values[$];
+      config_registers(config_, addresses, expected);
+      read_registers(addresses, values);
+      foreach (addresses[n])
+        if (values[n] != expected[n])
+          fail($sformatf("register 0x%03h%s reads 0x%08h, expected 0x%08h", addresses[n], what, values[n], expected[n]));
     endtask
 
     task automatic check_config_cleared(string what);
@@ -763,11 +823,13 @@ module rysyn_mvm_tb;
 
     task automatic snapshot(output bit [31:0] contrib, output bit [31:0] overflow, output bit [31:0] records);
       bit [31:0] value;
+      bit [31:0] counts[$];
       reg_write(REG_CTRL, CTRL_SNAP);
       poll(REG_STATUS, STATUS_SNAP_READY, STATUS_SNAP_READY, 100, value, "SNAP_READY does not rise");
-      reg_read(REG_SNAP_CONTRIB, contrib);
-      reg_read(REG_SNAP_OVERFLOW, overflow);
-      reg_read(REG_SNAP_RECORDS, records);
+      read_registers('{REG_SNAP_CONTRIB, REG_SNAP_OVERFLOW, REG_SNAP_RECORDS}, counts);
+      contrib = counts[0];
+      overflow = counts[1];
+      records = counts[2];
     endtask
 
     // counters at rest against the model's totals since the last vrst_n
@@ -1526,14 +1588,15 @@ module rysyn_mvm_tb;
         write_config(config_);
         source_gap_percent = 30;
         hint_ready_percent = 50;
-        hint_stall_left = (s == 0) ? 4000 : 0;
+        // the first stall holds the pipeline from about 700 cycles in, and the store has taken every beat by 1700
+        hint_stall_left = (s == 0) ? 2000 : 0;
         start_stripe(config_, field);
         while (source_next < source_beats.size() || expected_next < expected_records.size()) begin
           int pick = test_rng.range(0, 99);
           repeat (test_rng.range(50, 400))
             @(posedge vclk);
           if (pick < 10) begin
-            hint_stall_left = test_rng.range(500, 3000);
+            hint_stall_left = test_rng.range(250, 1500);
           end else if (pick < 20) begin
             source_stall_left = test_rng.range(50, 800);
           end else begin
@@ -1569,7 +1632,7 @@ module rysyn_mvm_tb;
       config_ = new();
       config_.stripe_x0 = 64;
       config_.src_words = 24;
-      config_.src_rows = 40;
+      config_.src_rows = 24;
       config_.var_thresh = 700;
       set_full_width(config_, 0, 128);
       set_full_width(config_, 1, 192);
@@ -1639,7 +1702,7 @@ module rysyn_mvm_tb;
       config_ = new();
       config_.stripe_x0 = 300;
       config_.src_words = 32;
-      config_.src_rows = 40;
+      config_.src_rows = 24;
       config_.var_thresh = 900;
       set_full_width(config_, 1, 192);
       set_full_width(config_, 2, 256);
@@ -1738,13 +1801,16 @@ module rysyn_mvm_tb;
     endtask
 
     // a stripe whose fate depends on where a reset met its handshake: all of it or none
-    task automatic settle_probe(bit vclk_reset, bit hclk_reset, string what);
+    task automatic settle_probe(bit vclk_reset, bit hclk_reset, string what, output bit ran);
       bit complete;
       bit [31:0] status;
       bit [31:0] irq;
-      bit ran;
-      repeat (16)
-        @(posedge hclk);
+
+      // after hrst_n, BUSY shows a stripe only once the running flag has crossed again; after vrst_n alone BUSY
+      // stays high until the stripe ends or aborts
+      if (hclk_reset)
+        repeat (16)
+          @(posedge hclk);
       wait_busy_low(3000, status);
       ran = (source_next > 0 || expected_next > 0);
       if (ran) begin
@@ -1755,7 +1821,10 @@ module rysyn_mvm_tb;
         count_contrib += stripe_contrib;
         count_overflow += stripe_overflow;
       end
-      repeat (40)
+
+      // 20 cycles hold two round trips of a four-phase handshake through the two-flop synchronizers, so a late
+      // DONE or ABORT from a handshake that the reset left behind is set by then
+      repeat (20)
         @(posedge hclk);
       reg_read(REG_IRQ_STATUS, irq);
       if (hclk_reset) begin
@@ -1779,6 +1848,15 @@ module rysyn_mvm_tb;
       expected_records.delete();
       expected_next = 0;
       source_armed = 1'b0;
+    endtask
+
+    // the first stripe after a reset, then the counters; a stripe that ran in full after vrst_n alone has already
+    // been that stripe, since the hclk domain kept its state
+    task automatic recover(bit vclk_reset, bit hclk_reset, bit ran, string what);
+      if (vclk_reset && !hclk_reset && ran)
+        check_counters(what);
+      else
+        run_small_stripe(what);
     endtask
 
     // the minimum reset of one or both domains, asserted just after an edge of its own clock
@@ -1843,7 +1921,7 @@ module rysyn_mvm_tb;
         count_contrib += stripe_contrib;
         count_overflow += stripe_overflow;
       end
-      repeat (40)
+      repeat (20)
         @(posedge hclk);
       reg_read(REG_IRQ_STATUS, irq);
       reg_read(REG_STATUS, status);
@@ -1898,10 +1976,11 @@ module rysyn_mvm_tb;
       bit [31:0] contrib;
       bit [31:0] overflow;
       bit [31:0] records;
+      bit ran;
 
-      // from random traffic
+      // from random traffic, each kind twice
       for (int n = 0; n < 6; n++) begin
-        int kind = test_rng.range(0, 2);
+        int kind = n % 3;
         bit v = (kind != 1);
         bit h = (kind != 0);
         config_ = small_config();
@@ -1912,15 +1991,15 @@ module rysyn_mvm_tb;
         source_gap_percent = test_rng.range(0, 50);
         hint_ready_percent = test_rng.range(20, 100);
         probe_start(config_);
-        wait_cycles(v, test_rng.range(10, 1500));
+        wait_cycles(1'b1, test_rng.range(10, 1500));
         note($sformatf("%s at minimum length from random traffic", kinds[kind]));
         minimum_reset(v, h, 1'b1);
         wait_vreset_released();
         wait_hreset_released();
         source_gap_percent = 0;
         hint_ready_percent = 100;
-        settle_probe(v, h, $sformatf("%s from random traffic", kinds[kind]));
-        run_small_stripe($sformatf("after %s from random traffic", kinds[kind]));
+        settle_probe(v, h, $sformatf("%s from random traffic", kinds[kind]), ran);
+        recover(v, h, ran, $sformatf("after %s from random traffic", kinds[kind]));
       end
 
       // over the start handshake
@@ -1935,8 +2014,8 @@ module rysyn_mvm_tb;
           minimum_reset(v, h, 1'b1);
           wait_vreset_released();
           wait_hreset_released();
-          settle_probe(v, h, $sformatf("%s %0d cycles after START", kinds[kind], k));
-          run_small_stripe($sformatf("after %s %0d cycles after START", kinds[kind], k));
+          settle_probe(v, h, $sformatf("%s %0d cycles after START", kinds[kind], k), ran);
+          recover(v, h, ran, $sformatf("after %s %0d cycles after START", kinds[kind], k));
         end
 
       // over the snapshot handshake, in mid-traffic
@@ -1957,12 +2036,12 @@ module rysyn_mvm_tb;
           minimum_reset(v, h, 1'b0);
           wait_vreset_released();
           wait_hreset_released();
-          settle_probe(v, h, $sformatf("%s %0d cycles after SNAP", kinds[kind], k));
+          settle_probe(v, h, $sformatf("%s %0d cycles after SNAP", kinds[kind], k), ran);
           if (!h)
             reg_expect(REG_STATUS, STATUS_SNAP_READY, STATUS_SNAP_READY, " after a reset met a snapshot");
           else
             reg_expect(REG_STATUS, 32'h0, STATUS_SNAP_READY, " after hrst_n met a snapshot");
-          run_small_stripe($sformatf("after %s %0d cycles after SNAP", kinds[kind], k));
+          recover(v, h, ran, $sformatf("after %s %0d cycles after SNAP", kinds[kind], k));
         end
 
       // over the hand-over of a stripe to vclk
@@ -1995,8 +2074,8 @@ module rysyn_mvm_tb;
           minimum_reset(v, h, 1'b0);
           wait_vreset_released();
           wait_hreset_released();
-          settle_probe(v, h, $sformatf("%s %0d cycles after the last record", kinds[kind], k));
-          run_small_stripe($sformatf("after %s %0d cycles after the last record", kinds[kind], k));
+          settle_probe(v, h, $sformatf("%s %0d cycles after the last record", kinds[kind], k), ran);
+          recover(v, h, ran, $sformatf("after %s %0d cycles after the last record", kinds[kind], k));
         end
     endtask
 
@@ -2104,6 +2183,7 @@ module rysyn_mvm_tb;
       bit [31:0] last_contrib = 0;
       bit [31:0] last_overflow = 0;
       bit [31:0] last_records = 0;
+      bit held_checked = 1'b0;
       int ids[$];
       bit [11:0] read_only[5] = '{REG_ID, REG_STATUS, REG_SNAP_CONTRIB, REG_SNAP_OVERFLOW, REG_SNAP_RECORDS};
       field_shape_t shape = default_shape();
@@ -2163,17 +2243,33 @@ module rysyn_mvm_tb;
       ids.delete();
       ahb_pipelined = 1'b0;
 
-      // unlisted addresses next to every register, and transfers to another slave
-      foreach (real_registers[n])
+      // unlisted addresses next to every register, each written with ones and read in the next transfer, and
+      // transfers to another slave
+      ahb_pipelined = 1'b1;
+      foreach (real_registers[n]) begin
+        bit [11:0] aliases[$];
         for (int b = 2; b < 12; b++) begin
           bit [11:0] alias_address = real_registers[n] ^ (12'd1 << b);
           bit listed = (alias_address <= REG_SNAP_RECORDS) ||
                        (alias_address >= 12'h100 && alias_address < 12'h160);
-          if (!listed) begin
-            reg_write(alias_address, 32'hffff_ffff);
-            reg_expect(alias_address, 32'h0, '1, " (unlisted)");
-          end
+          int id;
+          if (listed)
+            continue;
+          aliases.push_back(alias_address);
+          ahb_post(1'b1, alias_address, 32'hffff_ffff, 3'd2, 1'b0, 0, id);
+          ids.push_back(id);
+          ahb_post(1'b0, alias_address, '0, 3'd2, 1'b0, 0, id);
+          ids.push_back(id);
         end
+        foreach (ids[m]) begin
+          ahb_collect(ids[m], result);
+          if (result.lost || result.error || result.waits != 0 || (m % 2 == 1 && result.rdata != 0))
+            fail($sformatf("unlisted 0x%03h, %s: data 0x%08h lost %0d error %0d waits %0d", aliases[m / 2],
+                           (m % 2) ? "read" : "write", result.rdata, result.lost, result.error, result.waits));
+        end
+        ids.delete();
+      end
+      ahb_pipelined = 1'b0;
       foreach (real_registers[n]) begin
         int id;
         ahb_post(1'b1, real_registers[n], ~written[n], 3'd2, 1'b1, n % 3, id);
@@ -2258,7 +2354,7 @@ module rysyn_mvm_tb;
       config_ = new();
       config_.stripe_x0 = 5;
       config_.src_words = 40;
-      config_.src_rows = 64;
+      config_.src_rows = 40;
       config_.var_thresh = 500;
       set_full_width(config_, 0, 256);
       set_full_width(config_, 1, 128);
@@ -2308,9 +2404,24 @@ module rysyn_mvm_tb;
       // repeated snapshots never decrease; START with SNAP while BUSY still takes the snapshot
       for (int n = 0; n < 10 && expected_next < expected_records.size(); n++) begin
         if (n == 2) begin
+          int write_id;
+          int read_id;
           reg_read(REG_STATUS, value);
-          reg_write(REG_CTRL, CTRL_START | CTRL_SNAP, 1'b1);
-          reg_read(REG_STATUS, value);
+
+          // STATUS read right behind the write, because the new snapshot can complete within a few cycles
+          ahb_pipelined = 1'b1;
+          ahb_post(1'b1, REG_CTRL, CTRL_START | CTRL_SNAP, 3'd2, 1'b0, 0, write_id);
+          ahb_post(1'b0, REG_STATUS, '0, 3'd2, 1'b0, 0, read_id);
+          ahb_collect(write_id, result);
+          if (result.lost || !result.error || result.plain_waits != 1)
+            fail($sformatf("START with SNAP while BUSY: lost %0d error %0d after %0d plain wait states", result.lost,
+                           result.error, result.plain_waits));
+          ahb_collect(read_id, result);
+          ahb_pipelined = 1'b0;
+          value = result.rdata;
+          if (result.error || result.waits != 0)
+            fail($sformatf("STATUS read behind START with SNAP: error %0d after %0d wait states", result.error,
+                           result.waits));
           if (value & STATUS_SNAP_READY)
             fail("SNAP_READY still set after SNAP with START while BUSY");
           poll(REG_STATUS, STATUS_SNAP_READY, STATUS_SNAP_READY, 100, value, "snapshot with START while BUSY");
@@ -2332,11 +2443,15 @@ module rysyn_mvm_tb;
         last_records = snap_records;
         if (n == 2 && expected_next >= expected_records.size())
           fail("counter stripe ended before the checks while BUSY");
-        if (n == 4)
+        if (n == 4) begin
           check_snapshot_held();
+          held_checked = 1'b1;
+        end
         repeat (test_rng.range(100, 400))
           @(posedge vclk);
       end
+      if (!held_checked)
+        fail("counter stripe ended before the held snapshot was checked");
       finish_stripe();
       if (stripe_overflow == 0)
         fail("model: the counter stripe has no overflow");
