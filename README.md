@@ -23,7 +23,7 @@ for RTL changes in resolve and in the clock gating.
 |---|---|---|---|
 | Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | `+test=workload`, 7c6153e |
 | Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | `+test=workload`, 7c6153e |
-| Bench | every run passes, at most 40 s | 12 of 12 runs pass; 51.9 s of simulation alone, over the 40 s (min_reset 17.6 s) | bench, 873e728 |
+| Bench | every run passes, at most 40 s | 12 of 12 runs pass; 35.2 s of simulation at -j 4 with a load average near 12 (workload 10.3 s, min_reset 10.1 s), 30.7 s on a quieter machine | bench, 5a8ee99 |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | coverage, 7c6153e |
 | Mutants | 26 of 30 caught, 14 of 20 in control logic | 28 of 30, 19 of 20 | CI clone, 984c428 |
 | Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned) | 145,606, `LANES` 4 | run 5, 91ea6ed |
@@ -69,8 +69,6 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - The own checks have not run on a final database or netlist: four-state
   reset simulation (passes on the synthesized netlist), clock script, SLVT
   share, utilization, shift IR drop and chain flush.
-- Bench time: 51.9 s against 40 s, mostly the reset hand-over sweep of
-  `+test=min_reset`.
 - RTL freeze.
 
 ## Building and testing
