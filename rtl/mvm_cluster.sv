@@ -561,7 +561,8 @@ module mvm_cluster
 
   for (genvar s = 0; s < SLOTS; s++) begin : slot
     logic [LANES-1:0] hit;
-    logic             slot_clk;
+    logic             sum_clk;
+    logic             carry_clk;
     logic             handoff_clk;
     sum_t             sum;
     sum_t             carry;
@@ -584,16 +585,33 @@ module mvm_cluster
       next = compress(rows);
     end
 
-    mvm_clock_gate #(.GROUP(s % 4)) u_gate_slot (
+    // sum and carry on gates of their own, which halves each gate's tree;
+    // both keep the slot's enable and shift group
+    logic slot_enable;
+
+    assign slot_enable = ~pipe_hold & (restart[0][s] | (|hit));
+
+    mvm_clock_gate #(.GROUP(s % 4)) u_gate_sum (
       .clk          (clk),
-      .enable       (~pipe_hold & (restart[0][s] | (|hit))),
+      .enable       (slot_enable),
       .scan_en      (scan_en),
       .shift_enable (shift_enable),
-      .gated_clk    (slot_clk)
+      .gated_clk    (sum_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
+    mvm_clock_gate #(.GROUP(s % 4)) u_gate_carry (
+      .clk          (clk),
+      .enable       (slot_enable),
+      .scan_en      (scan_en),
+      .shift_enable (shift_enable),
+      .gated_clk    (carry_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
       sum <= next[0];
+    end
+
+    always_ff @(posedge carry_clk) begin
       carry <= next[1];
     end
 
