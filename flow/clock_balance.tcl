@@ -69,6 +69,19 @@ proc place_clock_gates {} {
   }
 }
 
+# gates of a clock up to a stronger cell of the same function, since the
+# wrapper's ICGx2 RVT gives about 40 ps into one buffer at SS
+proc size_clock_gates {clock cell} {
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach gate [clock_gates] {
+    if {[gate_clock $gate] ne $clock} continue
+    [sta::sta_to_db_inst $gate] swapMaster $master
+    incr count
+  }
+  return $count
+}
+
 # one micron above the pin, inside the core
 proc move_beside_port {inst port} {
   set box [[[ord::get_db_block] findBTerm $port] getBBox]

@@ -14,6 +14,7 @@ set_max_fanout 24 [current_design]
 
 # clock gates beside their registers
 place_clock_gates
+puts "vclk: [size_clock_gates vclk $clock_gate_cell] gates sized to $clock_gate_cell"
 
 # macro clock pins
 # a buffer at each macro clock pin, since the pin loads 25 fF and the gate

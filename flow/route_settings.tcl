@@ -7,6 +7,7 @@ set leaf_cluster_diameter 50
 set leaf_buffer_distance 100
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set deep_gate_insertion 120
+set clock_gate_cell ICGx5_ASAP7_75t_L
 set clock_port_buffer BUFx24_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
