@@ -115,7 +115,7 @@ proc balance_clock_gates {clock delay_cell step rounds} {
       set clock_pin [gate_pin $gate CLK]
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -load_pins $clock_pin \
-          -buffer_cell $delay_cell -buffer_name clock_delay -net_name clock_delay -location [gate_location $gate]
+          -buffer_cell $delay_cell -buffer_name clock_delay -net_name clock_delay_net -location [gate_location $gate]
         incr added
       }
     }

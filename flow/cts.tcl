@@ -23,7 +23,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*"] -filter "lib_pin_name==clk"] {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   insert_buffer -load_pins $pin -buffer_cell $macro_clock_buffer \
-    -buffer_name macro_clock -net_name macro_clock -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]]
+    -buffer_name macro_clock -net_name macro_clock_net -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]]
 }
 
 # trees below the gates
@@ -66,9 +66,9 @@ puts "vclk: [llength $deep_pins] gates on the deep trunk, [llength $main_pins] o
 
 # trunk drivers
 insert_buffer -net [get_nets vclk] -load_pins $deep_pins -buffer_cell $clock_port_buffer \
-  -buffer_name vclk_deep -net_name vclk_deep
+  -buffer_name vclk_deep -net_name vclk_deep_net
 insert_buffer -net [get_nets vclk] -load_pins $main_pins -buffer_cell $clock_port_buffer \
-  -buffer_name vclk_main -net_name vclk_main
+  -buffer_name vclk_main -net_name vclk_main_net
 set trunk_nets {}
 foreach pin [list [lindex $deep_pins 0] [lindex $main_pins 0]] {
   lappend trunk_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]

@@ -3,6 +3,18 @@ source flow/common.tcl
 read_db $build/8_route.odb
 read_libraries
 
+# a net named like an instance stops netlist readers, and the tree stage of
+# earlier runs gave its inserted buffers and their nets the same names
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # fill and decap
 # the placer fills each gap with masters of the implant beside it, so every
 # flavour is offered. A decap's only metal besides its rails is M1 inside the

@@ -92,3 +92,12 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - not run
      - 172,305 instances
+   * - 5
+     - aa3aaa6 (RTL 91ea6ed)
+     - detailed routing, extracted
+     - -20.7
+     - -0.593
+     - 9.7
+     - 0
+     - 0 (router)
+     - 410,530 instances with fill, 172,305 without
