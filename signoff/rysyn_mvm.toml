@@ -37,8 +37,8 @@ load_ff = 4.0
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan flip-flops are mapped at synthesis with SE on scan_en and SI tied low; after placement the scan stage joins each SI to the previous flip-flop's QN in sixteen chains and drives scan_out through an AND with scan_en, so both are inert with scan_en low"
+stage = "layout"
+reason = "scan flip-flops are mapped at synthesis with SE on scan_en and SI tied low; after placement the scan stage joins each SI to the previous flip-flop's QN in sixteen chains and drives scan_out through an AND with scan_en, so both are inert with scan_en low; the chains exist only in the layout, so the synthesized netlist is not compared with it on them"
 
 # scan data inputs outside shift, where they reach only unselected scan inputs
 [[timing.port]]
@@ -107,3 +107,31 @@ load_ff = 4.0
 module = "mvm_fetch_intake"
 text = ["if (done_first & done_second) begin"]
 reason = "two row ends drain in one cycle only when every word ends a row (SRC_WORDS 1), and word w of row j is held in bank (w + 2j) mod 8, so every such word lands in an even bank, while a drain of two words needs one even and one odd bank"
+
+# clock domain crossings, as the specification's Configuration and Clocks, resets and modes sections give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_ahb.run_req", "u_config.u_ahb.snap_req", "u_config.u_vclk.aborted", "u_config.u_vclk.done", "u_config.u_vclk.running", "u_config.u_vclk.snap_ack"]
+reason = "levels of the start and snapshot four-phase handshakes, each into a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["hrst_n"]
+to = ["u_hreset_sync.release_stage"]
+reason = "hrst_n is asserted asynchronously and released through the hclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n"]
+to = ["u_hint_reset_sync.release_stage", "u_vreset_sync.release_stage"]
+reason = "vrst_n is asserted asynchronously and released through the two vclk reset synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_ahb.rendition[*].enable_q", "u_config.u_ahb.var_thresh", "u_config.u_ahb.stripe_x0", "u_config.u_ahb.src_words", "u_config.u_ahb.src_rows", "u_config.u_ahb.rend_scale", "u_config.u_ahb.rend_rows", "u_config.u_ahb.rend_foot", "u_config.u_ahb.rend_col_last", "u_config.u_ahb.rend_col_first"]
+reason = "settings are written only while no stripe runs and held while run_req is high; the vclk copies load through a clock gate enabled by the synchronized run_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_vclk.snap_records", "u_config.u_vclk.snap_overflow", "u_config.u_vclk.snap_contrib"]
+reason = "the snapshot counts are held in vclk registers from snap_take until snap_req falls; the hclk copies load through a clock gate enabled by the synchronized snap_ack"
