@@ -437,17 +437,20 @@ this order:
 
 1. Every clock gate is moved to the centre of its sinks, so that its own tree
    stays compact.
-2. A buffer is placed beside each macro clock pin, because the pin's load
+2. Every ``vclk`` gate is sized up to ``ICGx5_ASAP7_75t_L``, whose delay in
+   place is about 24 ps at SS, against an estimated 40 ps for the wrapper's
+   ICGx2 from the Liberty tables.
+3. A buffer is placed beside each macro clock pin, because the pin's load
    would give the gate alone a slow edge.
-3. The trees below the gates are built first, from the gate outputs to the
+4. The trees below the gates are built first, from the gate outputs to the
    flip-flops and macro buffers.
-4. Each ``vclk`` gate whose own tree is deep takes its clock from a trunk of
+5. Each ``vclk`` gate whose own tree is deep takes its clock from a trunk of
    its own with few sinks, so that its clock arrives early, and the other
    gates share the main trunk. Each trunk has its own driver.
-5. The trees above the gates are built from the two ``vclk`` trunks and from
+6. The trees above the gates are built from the two ``vclk`` trunks and from
    the clock mux output for ``hclk``. The trunk drivers and the clock mux are
    then moved beside the clock pins, to keep the port nets short.
-6. Delay buffers are inserted ahead of the shallow gates of each clock, in up
+7. Delay buffers are inserted ahead of the shallow gates of each clock, in up
    to three rounds, until the mean sink arrival of every gate is within one
    buffer delay of the latest gate's. The delay step is no less than one
    buffer's delay at SS, so the balance never overshoots.

@@ -135,3 +135,19 @@ reason = "settings are written only while no stripe runs and held while run_req 
 scheme = "qualified"
 from = ["u_config.u_vclk.snap_records", "u_config.u_vclk.snap_overflow", "u_config.u_vclk.snap_contrib"]
 reason = "the snapshot counts are held in vclk registers from snap_take until snap_req falls; the hclk copies load through a clock gate enabled by the synchronized snap_ack"
+
+# inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "only word registers exist and none is wider than 26 bits, so the byte address, the SEQ/NONSEQ distinction, the burst type, the protection bits and the top write data bits have no effect (Interface, AHB-Lite)"
+
+[[allow]]
+what = "unread_input"
+names = ["src_data[62]", "src_data[63]", "src_data[126]", "src_data[127]"]
+reason = "bits 63:62 of each motion field entry are reserved and ignored (Interface, entry format)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "shift is selected by scan_en alone, at the scan enables, the shift gates and the hclk clock mux; scan_mode is kept for the chip's test controller and drives no logic in this block"
