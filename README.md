@@ -41,6 +41,7 @@ freeze has not been declared.
 | Static IR drop, functional | 2.4% at the peak workload | 1.45% VDD, 1.29% VSS with the analyzer's sources on the top straps (own final report); sign-off's figure below | run 5, e18677a |
 | Sign-off, full run | SIGNOFF PASS | not signed off; misses in the table below | run 5, 1d1f5b4 |
 | Global routing | no overflow | 0, 23.0% of resources on M2 to M7 | run 5, 7c6153e |
+| DRC, LVS | no class beyond a stock block's | pass in sign-off (sampled DRC windows, pin-level LVS) | run 5, 1d1f5b4 |
 | Detailed routing | no violation | 0 after 8 iterations, 1.03 m of wire, 2 h 8 min at 8 threads, 47.5 GB peak | run 5, aa3aaa6 |
 
 ### Sign-off of run 5
@@ -52,7 +53,7 @@ scan-insertion entries not yet written:
 | Check | Result |
 |---|---|
 | size, design, bench, coverage | pass (bench 16 of 16, coverage 100% with one exclusion) |
-| placement, macros, grid, routing, power, parasitics, corners, LVS, IR drop | pass; LVS traces the metal to the cells' pins, the kit has no device deck; IR with ideal supplies on the M9 pins |
+| placement, macros, grid, routing, power, parasitics, corners, LVS, IR drop, DRC, mutants | pass; LVS traces the metal to the cells' pins, the kit has no device deck; IR with ideal supplies on the M9 pins; DRC on 140 of the die's 696 windows, with 87,060 markers in 16 rules that stock blocks also break, not judged; mutants 28 of 30, 19 of 20 in control logic |
 | antenna | not applicable, the kit has no antenna rules |
 | slack | func setup -20.7 ps at SS (80 endpoints), func hold -6.5 ps at FF (17); shift hold -146.6 ps (184 links), shift setup -658.9 ps from `scan_en` |
 | electrical | 90 slew violations at SS, worst 466 ps against 320; 58 AHB ports without a buffer |
@@ -61,8 +62,11 @@ scan-insertion entries not yet written:
 | rtl, equiv | unmatched points (see above); equiv compared the chains against the synthesized netlist |
 | structure, crossings | 21 unread inputs and 489 crossings without entries; both listed since |
 
-The run's DRC, mutants and record steps had not finished when these
-figures were taken. While the run went on, `1_synth.v` in the build folder was
+The verdict was SIGNOFF FAIL, because the pending list of that checkout still
+held rows for the checks that now pass; those rows are gone, and with them
+the run would have ended OPEN. Its figures are in
+[runs/signoff.csv](runs/signoff.csv), which `signoff run --record` wrote.
+While the run went on, `1_synth.v` in the build folder was
 overwritten at 12:14 UTC by a synthesis of later RTL, so a check that read it
 after that time saw the later netlist.
 
