@@ -116,6 +116,10 @@ check-scan-selftest: $(BUILD)/4_place.odb $(BUILD)/5_scan.odb
 	  && { echo "error: an open chain link was accepted"; exit 1; } || true
 	grep -q "FAIL chains" $(SCAN_SELFTEST)/broken.log
 	grep -q "FAIL membership" $(SCAN_SELFTEST)/broken.log
+	sed 's/ref_name =~ SDF\*/ref_name == SDFHx2_ASAP7_75t_R/' constraints/shift.sdc > $(SCAN_SELFTEST)/resized.sdc
+	$(STAGE_ENV) ODB=$(BUILD)/5_scan.odb SHIFT_SDC=$(SCAN_SELFTEST)/resized.sdc $(OPENROAD) -log $(SCAN_SELFTEST)/resized.log scripts/check_scan.tcl \
+	  && { echo "error: scan enables left out of shift were accepted"; exit 1; } || true
+	grep -q "FAIL shift enables" $(SCAN_SELFTEST)/resized.log
 	@echo "scan stage and chain check refused their bad inputs"
 
 # chain flush on a netlist of the stitched database, cells from Liberty
@@ -160,7 +164,10 @@ $(BUILD)/6_cts.md5: $(BUILD)/5_scan.odb flow/cts.tcl flow/clock_balance.tcl flow
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.md5 | $(LIBS)
 	$(STAGE_ENV) $(call timed,6_cts)$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl
-	$(STAGE_ENV) $(call timed,6_shift_hold)$(OPENROAD) -log $(LOGS)/6_shift_hold.log flow/shift_hold.tcl
+	$(STAGE_ENV) SHIFT_CORNER=SS SHIFT_IN=$(BUILD)/6_cts_func.odb SHIFT_OUT=$(BUILD)/6_shift_SS.odb \
+	  $(call timed,6_shift_SS)$(OPENROAD) -log $(LOGS)/6_shift_SS.log flow/shift_hold.tcl
+	$(STAGE_ENV) SHIFT_CORNER=FF SHIFT_IN=$(BUILD)/6_shift_SS.odb SHIFT_OUT=$(BUILD)/6_cts.odb \
+	  $(call timed,6_shift_FF)$(OPENROAD) -log $(LOGS)/6_shift_FF.log flow/shift_hold.tcl
 
 $(BUILD)/7_groute.md5: $(BUILD)/6_cts.odb flow/groute.tcl $(ROUTE_SETTINGS) FORCE
 	$(stamp)
@@ -280,7 +287,12 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 	  $(OPENROAD) -log $(BUILD)/selftest/turned.log scripts/check_floorplan.tcl \
 	  && { echo "error: a turned bank was accepted"; exit 1; } || true
 	grep -q "FAIL macro orientation" $(BUILD)/selftest/turned.log
-	@echo "check-floorplan refused both bad inputs"
+	sed 's/^set core_width .*/set core_width 280.0/' flow/settings.tcl > $(BUILD)/selftest/outline.tcl
+	$(STAGE_ENV) ODB=$(BUILD)/4_place.odb SETTINGS=$(BUILD)/selftest/outline.tcl \
+	  $(OPENROAD) -log $(BUILD)/selftest/outline.log scripts/check_floorplan.tcl \
+	  && { echo "error: a core off the fixed outline was accepted"; exit 1; } || true
+	grep -q "FAIL outline" $(BUILD)/selftest/outline.log
+	@echo "check-floorplan refused its three bad inputs"
 
 # own checks of the targets that sign-off does not measure
 
@@ -417,3 +429,127 @@ ci: bench flow-ci check-floorplan-selftest stream-selftest early
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# hand-off views of the final database, each read back by another tool than
+# the one that wrote it. A build copied from another folder carries stamps of
+# other paths, so there make is kept off the final stage with -o for each of
+# $(FINAL).odb, .def, .v, .spef and .gds.
+.PHONY: handoff handoff-views handoff-checks handoff-selftest
+HANDOFF := $(BUILD)/handoff
+FINAL := $(BUILD)/9_final
+VIEW_MODES := func shift
+VIEW_CORNERS := SS FF
+SDC_MODES := func shift capture
+MODEL_TOLERANCE_PS := 2
+VIEW_ENV = BUILD=$(BUILD) THREADS=$(THREADS) FINAL=$(FINAL) HANDOFF=$(HANDOFF)
+VIEW_CHECKS := $(HANDOFF)/checks
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+
+handoff: handoff-views handoff-checks
+
+handoff-views: $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _SS.spef _FF.spef .scan $(SDC_MODES:%=_%.sdc)) $(MODELS)
+
+handoff-checks: $(addprefix $(VIEW_CHECKS)/,gds abstract netlist scan $(SDC_MODES:%=sdc_%) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),model_$(mode)_$(corner))))
+
+# GDS as sign-off streams it, and the abstract
+$(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef: $(FINAL).odb flow/handoff/abstract.tcl $(SETTINGS)
+	@mkdir -p $(@D) $(LOGS)
+	$(VIEW_ENV) OUT=$@ $(OPENROAD) -log $(LOGS)/view_abstract.log flow/handoff/abstract.tcl
+
+$(VIEW_CHECKS)/gds: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef flow/handoff/check_gds.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/handoff/check_gds.py --gds $< --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN) > $@.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_gds)" $@.log; test $$status -eq 0
+	mv $@.log $@
+
+$(VIEW_CHECKS)/abstract: $(HANDOFF)/$(DESIGN).lef $(FINAL).def flow/handoff/check_abstract.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/handoff/check_abstract.py --lef $< --def $(FINAL).def --tech-lef $(TECH_LEF) \
+	  --settings flow/settings.tcl --top $(DESIGN) > $@.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_abstract)" $@.log; test $$status -eq 0
+	mv $@.log $@
+
+# timing models, one session for each mode and corner, each with its early
+# companion
+define timing_model
+$(HANDOFF)/$(DESIGN)_$(1)_$(2).lib $(HANDOFF)/$(DESIGN)_$(1)_$(2)_min.lib $(HANDOFF)/work/$(1)_$(2)_flat.txt &: \
+  $(FINAL).odb $(FINAL).spef constraints/$(1).sdc flow/handoff/timing_model.tcl $(SETTINGS) | $(LIBS) $(FF_LIBS)
+	@mkdir -p $(HANDOFF) $(LOGS)
+	$(VIEW_ENV) MODE=$(1) CORNER=$(2) $(call timed,view_model_$(1)_$(2))$(OPENROAD) -log $(LOGS)/view_model_$(1)_$(2).log flow/handoff/timing_model.tcl
+
+$(VIEW_CHECKS)/model_$(1)_$(2): $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib $(HANDOFF)/$(DESIGN)_$(1)_SS.lib flow/handoff/check_model.tcl
+	@mkdir -p $$(@D)
+	MODE=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) TOLERANCE_PS=$(MODEL_TOLERANCE_PS) WINDOW_CLOCK=vclk WINDOW_PS="270 350" \
+	  SS_MODEL=$(HANDOFF)/$(DESIGN)_$(1)_SS.lib sta -no_init -exit flow/handoff/check_model.tcl > $$@.log 2>&1; \
+	  status=$$$$?; grep -E "^(PASS|FAIL|note|check_model)" $$@.log; test $$$$status -eq 0
+	mv $$@.log $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
+
+# netlist with supplies, and the flow's parasitics for each corner; the kit
+# has one set of extraction rules, so both corners carry the same file
+$(HANDOFF)/$(DESIGN).v: $(FINAL).odb flow/handoff/netlist.tcl $(SETTINGS)
+	@mkdir -p $(@D) $(LOGS)
+	$(VIEW_ENV) OUT=$@ $(OPENROAD) -log $(LOGS)/view_netlist.log flow/handoff/netlist.tcl
+
+$(HANDOFF)/$(DESIGN)_%.spef: $(FINAL).spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_CHECKS)/netlist: $(HANDOFF)/$(DESIGN).v
+	@mkdir -p $(@D)
+	yosys -q -l $@.log -p "read_verilog $<; select -assert-count 1 w:VDD; select -assert-count 1 w:VSS; \
+	  select -assert-none c:* w:VDD %x:+[VDD] %d; select -assert-none c:* w:VSS %x:+[VSS] %d; stat" > /dev/null
+	mv $@.log $@
+
+# constraints of each mode as the final tree sets them, read back in sta on
+# the netlist with supplies and the SPEF
+$(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL).spef constraints/%.sdc flow/handoff/constraints.tcl $(SETTINGS) | $(LIBS)
+	@mkdir -p $(@D) $(LOGS)
+	$(VIEW_ENV) MODE=$* CORNER=SS OUT=$@ $(call timed,view_sdc_$*)$(OPENROAD) -log $(LOGS)/view_sdc_$*.log flow/handoff/constraints.tcl
+
+$(VIEW_CHECKS)/sdc_%: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_SS.spef flow/handoff/check_constraints.tcl
+	@mkdir -p $(@D)
+	MODE=$* BUILD=$(BUILD) HANDOFF=$(HANDOFF) sta -no_init -exit flow/handoff/check_constraints.tcl > $@.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|check_constraints)" $@.log; test $$status -eq 0
+	mv $@.log $@
+
+# scan definition from the final database, read back by the chain flush on
+# the final netlist
+$(HANDOFF)/$(DESIGN).scan: $(FINAL).odb $(HANDOFF)/work/shift_SS_flat.txt $(HANDOFF)/work/shift_FF_flat.txt flow/handoff/scan_definition.tcl
+	@mkdir -p $(@D) $(LOGS)
+	$(VIEW_ENV) OUT=$@ $(OPENROAD) -log $(LOGS)/view_scan.log flow/handoff/scan_definition.tcl
+
+$(VIEW_CHECKS)/scan: $(HANDOFF)/$(DESIGN).scan $(FINAL).v $(FLUSH_MODELS) tests/scan/scan_flush_tb.sv
+	@mkdir -p $(@D)
+	$(VERILATOR_FLUSH) -Mdir $(HANDOFF)/work/flush $(FINAL).v $(FLUSH_MODELS) tests/scan/scan_flush_tb.sv > $@.log
+	$(HANDOFF)/work/flush/Vscan_flush_tb +definition=$< >> $@.log; status=$$?; tail -3 $@.log; test $$status -eq 0
+	grep -q "^PASS scan flush" $@.log
+	mv $@.log $@
+
+# the committed LEF, models and scan definition
+views/%: $(HANDOFF)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the checks must refuse an abstract with one pin on another layer, and a
+# model check whose tolerance is below its own rounding
+handoff-selftest: $(HANDOFF)/$(DESIGN).lef $(FINAL).def $(HANDOFF)/$(DESIGN)_func_SS.lib
+	@mkdir -p $(HANDOFF)/selftest
+	awk '/PIN hint_valid/ { pin = 1 } pin && /LAYER M4/ { sub(/M4/, "M6"); pin = 0 } { print }' $< > $(HANDOFF)/selftest/moved.lef
+	test $$(diff $< $(HANDOFF)/selftest/moved.lef | grep -c "^>") -eq 1
+	$(PYTHON_EXE) flow/handoff/check_abstract.py --lef $(HANDOFF)/selftest/moved.lef --def $(FINAL).def --tech-lef $(TECH_LEF) \
+	  --settings flow/settings.tcl --top $(DESIGN) > $(HANDOFF)/selftest/moved.log 2>&1 \
+	  && { echo "error: a pin moved to M6 was accepted"; exit 1; } || true
+	grep -q "^FAIL pins: hint_valid" $(HANDOFF)/selftest/moved.log
+	MODE=func CORNER=SS HANDOFF=$(HANDOFF) TOLERANCE_PS=-1 WINDOW_CLOCK=vclk WINDOW_PS="0 10000" \
+	  sta -no_init -exit flow/handoff/check_model.tcl > $(HANDOFF)/selftest/tolerance.log 2>&1 \
+	  && { echo "error: a negative tolerance was met"; exit 1; } || true
+	grep -q "^FAIL budget agreement" $(HANDOFF)/selftest/tolerance.log
+	@echo "the abstract and model checks refused their bad inputs"
