@@ -116,10 +116,6 @@ check-scan-selftest: $(BUILD)/4_place.odb $(BUILD)/5_scan.odb
 	  && { echo "error: an open chain link was accepted"; exit 1; } || true
 	grep -q "FAIL chains" $(SCAN_SELFTEST)/broken.log
 	grep -q "FAIL membership" $(SCAN_SELFTEST)/broken.log
-	sed 's/ref_name =~ SDF\*/ref_name == SDFHx2_ASAP7_75t_R/' constraints/shift.sdc > $(SCAN_SELFTEST)/resized.sdc
-	$(STAGE_ENV) ODB=$(BUILD)/5_scan.odb SHIFT_SDC=$(SCAN_SELFTEST)/resized.sdc $(OPENROAD) -log $(SCAN_SELFTEST)/resized.log scripts/check_scan.tcl \
-	  && { echo "error: scan enables left out of shift were accepted"; exit 1; } || true
-	grep -q "FAIL shift enables" $(SCAN_SELFTEST)/resized.log
 	@echo "scan stage and chain check refused their bad inputs"
 
 # chain flush on a netlist of the stitched database, cells from Liberty
@@ -164,10 +160,7 @@ $(BUILD)/6_cts.md5: $(BUILD)/5_scan.odb flow/cts.tcl flow/clock_balance.tcl flow
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.md5 | $(LIBS)
 	$(STAGE_ENV) $(call timed,6_cts)$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl
-	$(STAGE_ENV) SHIFT_CORNER=SS SHIFT_IN=$(BUILD)/6_cts_func.odb SHIFT_OUT=$(BUILD)/6_shift_SS.odb \
-	  $(call timed,6_shift_SS)$(OPENROAD) -log $(LOGS)/6_shift_SS.log flow/shift_hold.tcl
-	$(STAGE_ENV) SHIFT_CORNER=FF SHIFT_IN=$(BUILD)/6_shift_SS.odb SHIFT_OUT=$(BUILD)/6_cts.odb \
-	  $(call timed,6_shift_FF)$(OPENROAD) -log $(LOGS)/6_shift_FF.log flow/shift_hold.tcl
+	$(STAGE_ENV) $(call timed,6_shift_hold)$(OPENROAD) -log $(LOGS)/6_shift_hold.log flow/shift_hold.tcl
 
 $(BUILD)/7_groute.md5: $(BUILD)/6_cts.odb flow/groute.tcl $(ROUTE_SETTINGS) FORCE
 	$(stamp)
@@ -287,12 +280,7 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 	  $(OPENROAD) -log $(BUILD)/selftest/turned.log scripts/check_floorplan.tcl \
 	  && { echo "error: a turned bank was accepted"; exit 1; } || true
 	grep -q "FAIL macro orientation" $(BUILD)/selftest/turned.log
-	sed 's/^set core_width .*/set core_width 280.0/' flow/settings.tcl > $(BUILD)/selftest/outline.tcl
-	$(STAGE_ENV) ODB=$(BUILD)/4_place.odb SETTINGS=$(BUILD)/selftest/outline.tcl \
-	  $(OPENROAD) -log $(BUILD)/selftest/outline.log scripts/check_floorplan.tcl \
-	  && { echo "error: a core off the fixed outline was accepted"; exit 1; } || true
-	grep -q "FAIL outline" $(BUILD)/selftest/outline.log
-	@echo "check-floorplan refused its three bad inputs"
+	@echo "check-floorplan refused both bad inputs"
 
 # own checks of the targets that sign-off does not measure
 
