@@ -17,6 +17,7 @@ proc rect {box} {
 }
 
 set lef [open $::env(OUT) w]
+puts $lef "# written by flow/handoff/abstract.tcl from [file tail $::env(FINAL)].odb"
 puts $lef "VERSION 5.8 ;"
 puts $lef "BUSBITCHARS \"\[\]\" ;"
 puts $lef "DIVIDERCHAR \"/\" ;"

@@ -118,14 +118,11 @@ foreach line $lines {
     set type ""
   } elseif {[regexp {^\s*capacitance : (\S+);} $line -> capacitance]} {
   } elseif {[regexp {timing_type : (\S+);} $line -> type]} {
-    if {$type in {rising_edge falling_edge} && [dict exists $arrivals $pin]} {
-      incr expected 2
-    }
   } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> table]} {
   } elseif {[regexp {^\s*index_1\("([^"]*)"\)} $line -> axis]} {
     set axis [lmap value [split $axis ,] {string trim $value}]
   } elseif {[regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail] && $table ne ""
-            && $type in {rising_edge falling_edge} && [dict exists $arrivals $pin $table max]} {
+            && $type in {rising_edge falling_edge} && [incr expected] && [dict exists $arrivals $pin $table max]} {
     set values [lmap value [split $values ,] {string trim $value}]
     set load [expr {$capacitance + ([dict exists $loads $pin] ? [dict get $loads $pin] : 0)}]
     set reading [interpolate $axis $values $load]
@@ -140,7 +137,7 @@ foreach line $lines {
       }
     }
     set table ""
-    incr moved 2
+    incr moved
   } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
     set table ""
   }
@@ -152,6 +149,7 @@ if {!$moved || $moved != $expected} {
 }
 foreach {suffix content} [list "" $late _min $early] {
   set file [open $handoff/${design}_${mode}_${corner}$suffix.lib w]
+  puts $file "/* written by flow/handoff/timing_model.tcl from [file tail $::env(FINAL)].odb, $mode at $corner */"
   puts -nonewline $file [join $content "\n"]
   close $file
 }
