@@ -151,3 +151,16 @@ reason = "bits 63:62 of each motion field entry are reserved and ignored (Interf
 what = "unread_input"
 names = ["scan_mode"]
 reason = "shift is selected by scan_en alone, at the scan enables, the shift gates and the hclk clock mux; scan_mode is kept for the chip's test controller and drives no logic in this block"
+
+# hand-off views, committed and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/rysyn_mvm.lef"
+built = "build/rysyn_mvm/handoff/rysyn_mvm.lef"
+
+[[rebuilt]]
+committed = "views/rysyn_mvm_*.lib"
+built = "build/rysyn_mvm/handoff/rysyn_mvm_*.lib"
+
+[[rebuilt]]
+committed = "views/rysyn_mvm.scan"
+built = "build/rysyn_mvm/handoff/rysyn_mvm.scan"
