@@ -26,6 +26,13 @@ foreach lib [concat $cell_libs $macro_libs] {
 read_slang -D SYNTHESIS --top $design --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# register arrays are mapped to flip-flops word by word before synth, because
+# its memory passes join the words of table_key and port_select into wider
+# ones, whose flip-flops the sign-off then cannot pair with the rtl registers
+yosys proc
+memory_collect
+memory_map
+
 # generic synthesis, adders as Kogge-Stone trees for delay
 synth -top $design -booth -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
