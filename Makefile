@@ -116,6 +116,10 @@ check-scan-selftest: $(BUILD)/4_place.odb $(BUILD)/5_scan.odb
 	  && { echo "error: an open chain link was accepted"; exit 1; } || true
 	grep -q "FAIL chains" $(SCAN_SELFTEST)/broken.log
 	grep -q "FAIL membership" $(SCAN_SELFTEST)/broken.log
+	sed 's/ref_name =~ SDF\*/ref_name == SDFHx2_ASAP7_75t_R/' constraints/shift.sdc > $(SCAN_SELFTEST)/resized.sdc
+	$(STAGE_ENV) ODB=$(BUILD)/5_scan.odb SHIFT_SDC=$(SCAN_SELFTEST)/resized.sdc $(OPENROAD) -log $(SCAN_SELFTEST)/resized.log scripts/check_scan.tcl \
+	  && { echo "error: scan enables left out of shift were accepted"; exit 1; } || true
+	grep -q "FAIL shift enables" $(SCAN_SELFTEST)/resized.log
 	@echo "scan stage and chain check refused their bad inputs"
 
 # chain flush on a netlist of the stitched database, cells from Liberty
@@ -160,7 +164,10 @@ $(BUILD)/6_cts.md5: $(BUILD)/5_scan.odb flow/cts.tcl flow/clock_balance.tcl flow
 
 $(BUILD)/6_cts.odb: $(BUILD)/6_cts.md5 | $(LIBS)
 	$(STAGE_ENV) $(call timed,6_cts)$(OPENROAD) -log $(LOGS)/6_cts.log flow/cts.tcl
-	$(STAGE_ENV) $(call timed,6_shift_hold)$(OPENROAD) -log $(LOGS)/6_shift_hold.log flow/shift_hold.tcl
+	$(STAGE_ENV) SHIFT_CORNER=SS SHIFT_IN=$(BUILD)/6_cts_func.odb SHIFT_OUT=$(BUILD)/6_shift_SS.odb \
+	  $(call timed,6_shift_SS)$(OPENROAD) -log $(LOGS)/6_shift_SS.log flow/shift_hold.tcl
+	$(STAGE_ENV) SHIFT_CORNER=FF SHIFT_IN=$(BUILD)/6_shift_SS.odb SHIFT_OUT=$(BUILD)/6_cts.odb \
+	  $(call timed,6_shift_FF)$(OPENROAD) -log $(LOGS)/6_shift_FF.log flow/shift_hold.tcl
 
 $(BUILD)/7_groute.md5: $(BUILD)/6_cts.odb flow/groute.tcl $(ROUTE_SETTINGS) FORCE
 	$(stamp)
@@ -220,25 +227,6 @@ stream-selftest:
 	grep -q "via VIA12 of the DEF has no shapes" $(BUILD)/selftest/novia.log
 	@echo "the stream refused a via without its LEF"
 
-# integration views: GDS, abstract, netlist and SPEF of the final database,
-# Liberty at SS and FF, and the SDC of each mode
-HANDOFF := $(BUILD)/handoff
-MODES := func shift capture
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .spef _SS.lib _FF.lib $(MODES:%=_%.sdc))
-VIEW_INPUTS := $(BUILD)/9_final.odb $(BUILD)/9_final.spef flow/views.tcl $(SETTINGS)
-
-handoff: $(HANDOFF_VIEWS)
-
-$(HANDOFF)/$(DESIGN).%: $(BUILD)/9_final.%
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/$(DESIGN)_%.lib: $(VIEW_INPUTS) constraints/func.sdc | $(LIBS)
-	$(STAGE_ENV) VIEW=model MODE=func CORNER=$* $(call timed,view_$*)$(OPENROAD) -log $(LOGS)/view_$*.log flow/views.tcl
-
-$(HANDOFF)/$(DESIGN)_%.sdc: $(VIEW_INPUTS) constraints/%.sdc | $(LIBS)
-	$(STAGE_ENV) VIEW=sdc MODE=$* CORNER=SS $(call timed,view_$*)$(OPENROAD) -log $(LOGS)/view_$*.log flow/views.tcl
-
 # the project's own checks, as make targets, which run after sign-off
 OWN_CHECKS := check-reset check-clock-tree check-utilization check-slvt check-shift-ir scan-flush
 FINAL_CHECK_FILES := RESET_NETLIST=$(BUILD)/9_final.v SCAN_NETLIST=$(BUILD)/9_final.v \
@@ -280,7 +268,12 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 	  $(OPENROAD) -log $(BUILD)/selftest/turned.log scripts/check_floorplan.tcl \
 	  && { echo "error: a turned bank was accepted"; exit 1; } || true
 	grep -q "FAIL macro orientation" $(BUILD)/selftest/turned.log
-	@echo "check-floorplan refused both bad inputs"
+	sed 's/^set core_width .*/set core_width 280.0/' flow/settings.tcl > $(BUILD)/selftest/outline.tcl
+	$(STAGE_ENV) ODB=$(BUILD)/4_place.odb SETTINGS=$(BUILD)/selftest/outline.tcl \
+	  $(OPENROAD) -log $(BUILD)/selftest/outline.log scripts/check_floorplan.tcl \
+	  && { echo "error: a core off the fixed outline was accepted"; exit 1; } || true
+	grep -q "FAIL outline" $(BUILD)/selftest/outline.log
+	@echo "check-floorplan refused its three bad inputs"
 
 # own checks of the targets that sign-off does not measure
 

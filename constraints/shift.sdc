@@ -20,7 +20,7 @@ set_clock_uncertainty -hold 8 [get_clocks shift_g*]
 # shift holds scan_en high; the value is set at the scan flip-flops' enables and at the hclk clock mux select,
 # not at the port, because OpenSTA takes a clock gate's output as constant once its ENA is constant, whatever
 # the test enable, and would stop every shift clock; the macro gates still see ENA low through their own logic
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name == SDFHx1_ASAP7_75t_R" *] -filter "lib_pin_name == SE"]
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
 # the hclk domain takes vclk through the clock mux in shift
 set_case_analysis 1 [get_pins u_hclk_mux.u_select_inv/A]
 # shift holds scan_mode high

@@ -193,3 +193,40 @@ proc check_supplies {{stage placed}} {
     }
   }
 }
+
+# ports whose net meets anything but one buffer; the clock ports are left to
+# the tree, whose drivers stand beside them
+proc bare_ports {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in {vclk hclk}} continue
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]] || [llength [$net getBTerms]] > 1} {
+        lappend bare [$bterm getName]
+        break
+      }
+    }
+  }
+  return $bare
+}
+
+# a buffer at each bare port, for those that buffer_ports skips
+proc buffer_bare_ports {cell} {
+  set added 0
+  foreach port [bare_ports] {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set net [get_nets [[$bterm getNet] getName]]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      insert_buffer -net $net -load_pins [get_ports $port] -buffer_cell $cell -buffer_name port_buffer -net_name port_buffer_net
+    } else {
+      insert_buffer -net $net -buffer_cell $cell -buffer_name port_buffer -net_name port_buffer_net
+    }
+    incr added
+  }
+  set left [bare_ports]
+  if {[llength $left]} {
+    error "ports without a buffer: $left"
+  }
+  return $added
+}

@@ -6,7 +6,7 @@ read_verilog $build/1_synth.v
 link_design $design
 read_constraints constraints/func.sdc
 
-# core from the synthesized area
+# utilization of the fixed core
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -22,9 +22,6 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

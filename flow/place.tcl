@@ -35,6 +35,12 @@ remove_buffers
 # placement without pins, pins at their final places
 global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 0.192
+
+# a buffer at every port; buffer_ports skips an input under case analysis,
+# so scan_en is released for it
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set_case_analysis 0 [get_ports scan_en]
 repair_electrical
 
 # placement with timing; the resizer's changes inside it stay virtual, so the

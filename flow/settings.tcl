@@ -17,8 +17,9 @@ set tie_high {TIEHIx1_ASAP7_75t_R H}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # floorplan
-set core_utilization 0.54
-set core_aspect 1.2
+# the outline is fixed at RTL freeze, so that a later netlist change cannot move it
+set core_width 273.456
+set core_height 227.880
 set core_margin 2.16
 set macro_halo 2.0
 set bank_channel 14.0
@@ -55,4 +56,5 @@ set clock_layers {M4 M7}
 
 # placement
 set place_density 0.60
+set port_buffer BUFx4f_ASAP7_75t_R
 set place_dont_use {*_SL}

@@ -21,8 +21,8 @@ proc microns {value} {
   return [expr {$value / double($dbu)}]
 }
 
-# utilization: the synthesized cells and macros over the core must come to
-# the planned 54% within one point; taps, ties and repair buffers come on top
+# utilization: the synthesized cells and macros over the fixed core must come
+# to the planned 54% within one point; taps, ties and repair buffers come on top
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set netlist_area 0.0
 set added_area 0.0
@@ -40,13 +40,16 @@ foreach inst [$block getInsts] {
 }
 set starting [expr {($netlist_area + $macro_area) / $core_area}]
 set placed [expr {($netlist_area + $added_area + $macro_area) / $core_area}]
-result utilization [expr {abs($starting - 0.54) <= 0.01 && $core_utilization == 0.54}] \
-  [format "%.1f%% synthesized, %.1f%% placed, setting %.2f" [expr {100 * $starting}] [expr {100 * $placed}] $core_utilization]
+result utilization [expr {abs($starting - 0.54) <= 0.01}] \
+  [format "%.1f%% synthesized, %.1f%% placed" [expr {100 * $starting}] [expr {100 * $placed}]]
 
 # outline
 set aspect [expr {double([$core dx]) / [$core dy]}]
-result aspect [expr {abs($aspect - 1.2) <= 0.01 && $core_aspect == 1.2}] \
+result aspect [expr {abs($aspect - 1.2) <= 0.01}] \
   [format "core %.2f x %.2f um, %.3f:1" [microns [$core dx]] [microns [$core dy]] $aspect]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+result outline [expr {abs([microns [$core dx]] - $core_width) < 0.001 && abs([microns [$core dy]] - $core_height) < 0.001 && $die_area <= 65000.0}] \
+  [format "die %.2f x %.2f um, %.0f um2 (at most 65000), core as set" [microns [$die dx]] [microns [$die dy]] $die_area]
 
 # keep-outs: no row and no standard cell within a halo of a macro
 set macros {}

@@ -168,6 +168,23 @@ if {[llength $values] == 16} {
   result "chain balance" 0 "[dict size $lengths] chains traced"
 }
 
+# the shift constraints must hold every scan enable high, whatever the
+# flip-flop's size or threshold flavour after repair
+read_libraries
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+read_constraints $shift_sdc
+set enables 0
+set loose {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "lib_pin_name == SE"] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  incr enables
+  if {[sta::pin_case_logic_value $pin] ne "1"} {
+    lappend loose [get_full_name $pin]
+  }
+}
+result "shift enables" [expr {$enables > 0 && [llength $loose] == 0}] \
+  [expr {[llength $loose] ? "[llength $loose] of $enables scan enables not held high in [file tail $shift_sdc], first [first $loose]" : "$enables scan enables held high in [file tail $shift_sdc]"}]
+
 if {$failures} {
   puts "check_scan: $failures checks failed"
   exit 1

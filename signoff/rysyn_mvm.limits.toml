@@ -93,3 +93,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_contrib_per_kcycle"
 min = 3352
+
+# Outline at RTL freeze: 54% starting utilization of the frozen netlist and its
+# ten macros at 1.2:1 gives a core of 273.46 x 227.88 um and a die of
+# 277.78 x 232.20 um (64,500 um2); the bound leaves 0.8% for legalization rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 65000
