@@ -229,6 +229,33 @@ module rysyn_mvm_tb;
     if (shifting && scan_en && $realtime != vclk_rise_time)
       fail("an hclk-domain output moved between rising edges of vclk in shift");
 
+  // scan_en pulses within one vclk cycle, raised while both clocks are high and lowered while both are low, which
+  // no register may see, because every gate latch is closed while its clock is high and the clock mux then
+  // switches between equal clocks
+  bit scan_pulses_on = 1'b0;
+  int scan_pulses = 0;
+  real hclk_rise_time = -10.0;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  always @(posedge vclk) begin
+    real rise;
+    real hclk_fall;
+    real vclk_fall;
+    rise = $realtime;
+    hclk_fall = hclk_rise_time + HCLK_PERIOD / 2.0;
+    vclk_fall = rise + vclk_period / 2.0;
+    if (scan_pulses_on && hclk && hclk_fall > rise + 2.0 * EDGE_SKEW &&
+        hclk_fall < rise + vclk_period - 2.0 * EDGE_SKEW) begin
+      #(EDGE_SKEW);
+      scan_en = 1'b1;
+      scan_pulses++;
+      #(((hclk_fall > vclk_fall) ? hclk_fall : vclk_fall) + EDGE_SKEW - $realtime);
+      scan_en = 1'b0;
+    end
+  end
+
   // model counts of the current stripe
   longint unsigned stripe_contrib = 0;
   longint unsigned stripe_overflow = 0;
@@ -2460,7 +2487,30 @@ module rysyn_mvm_tb;
       if (ahb_irq !== 1'b0)
         fail("ahb_irq high after DONE was cleared");
       snapshot_bursts();
+      scan_enable_pulses();
       check_shift_phase();
+    endtask
+
+    // a stripe with a scan_en pulse in about every second vclk cycle
+    task automatic scan_enable_pulses();
+      stripe_config config_ = new();
+      config_.stripe_x0 = 16;
+      config_.src_words = 16;
+      config_.src_rows = 16;
+      config_.var_thresh = 1500;
+      set_full_width(config_, 0, 128);
+      set_full_width(config_, 2, 256);
+      source_gap_percent = 0;
+      hint_ready_percent = 100;
+      reg_write(REG_IRQ_ENABLE, IRQ_DONE);
+      scan_pulses = 0;
+      scan_pulses_on = 1'b1;
+      run_stripe(config_, random_field(config_, default_shape()));
+      scan_pulses_on = 1'b0;
+      note($sformatf("%0d scan_en pulses in the stripe", scan_pulses));
+      if (scan_pulses < 200)
+        fail($sformatf("%0d scan_en pulses in the stripe, expected at least 200", scan_pulses));
+      check_counters("after the stripe with scan_en pulses");
     endtask
 
     // back-to-back SNAP writes while idle: those that meet a snapshot in progress are ignored, and every one taken
