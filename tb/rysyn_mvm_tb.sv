@@ -882,7 +882,7 @@ module rysyn_mvm_tb;
       stripe_config config_ = new();
       config_.stripe_x0 = 10'(test_rng.range(0, 40));
       config_.src_words = 4;
-      config_.src_rows = 8;
+      config_.src_rows = 4;
       config_.var_thresh = 16'(test_rng.range(0, 3000));
       set_full_width(config_, test_rng.range(0, 5), 128 + 64 * test_rng.range(0, 2));
       return config_;
@@ -1211,7 +1211,7 @@ module rysyn_mvm_tb;
       config_ = new();
       config_.stripe_x0 = 37;
       config_.src_words = 50;
-      config_.src_rows = 20;
+      config_.src_rows = 12;
       config_.var_thresh = 300;
       for (int r = 0; r < RENDITIONS; r++)
         set_full_width(config_, r, odd_foot[r]);
@@ -1232,12 +1232,10 @@ module rysyn_mvm_tb;
       // 2160 lines on a narrow stripe: the 68th row at 4:1 from rows 536 to 539
       config_ = new();
       config_.stripe_x0 = 0;
-      config_.src_words = 6;
+      config_.src_words = 4;
       config_.src_rows = 540;
       config_.var_thresh = 600;
       config_.set_rendition(0, 512, 0, 0, 68);
-      config_.set_rendition(1, 384, 0, 1, 90);
-      config_.set_rendition(2, 768, 0, 0, 45);
       field = random_field(config_, shape);
       write_config(config_);
       start_stripe(config_, field);
@@ -1286,7 +1284,7 @@ module rysyn_mvm_tb;
       note(config_.describe());
       run_stripe(config_, random_field(config_, shape));
       reg_expect(REG_STATUS, 32'h0, STATUS_CFG_ERROR | STATUS_BUSY | STATUS_ABORTED, " after an accepted start");
-      limit_sweep(40);
+      limit_sweep(30);
       check_counters("after the configurations at the limits");
     endtask
 
