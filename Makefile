@@ -415,7 +415,7 @@ clean-flow:
 # the one that wrote it. A build copied from another folder carries stamps of
 # other paths, so there make is kept off the final stage with -o for each of
 # $(FINAL).odb, .def, .v, .spef and .gds.
-.PHONY: handoff handoff-views handoff-checks handoff-selftest
+.PHONY: handoff handoff-views handoff-checks handoff-selftest handoff-copy
 HANDOFF := $(BUILD)/handoff
 FINAL := $(BUILD)/9_final
 VIEW_MODES := func shift
@@ -426,13 +426,28 @@ VIEW_ENV = BUILD=$(BUILD) THREADS=$(THREADS) FINAL=$(FINAL) HANDOFF=$(HANDOFF)
 VIEW_CHECKS := $(HANDOFF)/checks
 TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 MODELS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(mode)_$(corner).lib))
+CHECKS := $(addprefix $(VIEW_CHECKS)/,gds abstract netlist scan $(SDC_MODES:%=sdc_%) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),model_$(mode)_$(corner))))
+COMMITTED_VIEWS := $(addprefix views/,$(DESIGN).lef $(DESIGN).scan $(notdir $(MODELS) $(MODELS:.lib=_min.lib)))
 
 handoff: handoff-views handoff-checks
 
 handoff-views: $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v _SS.spef _FF.spef .scan $(SDC_MODES:%=_%.sdc)) $(MODELS)
 
-handoff-checks: $(addprefix $(VIEW_CHECKS)/,gds abstract netlist scan $(SDC_MODES:%=sdc_%) \
-  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),model_$(mode)_$(corner))))
+# A check's log becomes its stamp, with the exit status as the last line, so
+# one failing check leaves the others to run. handoff-checks then fails and
+# moves each failed stamp aside, so the next run repeats that check.
+check_done = status=$$?; grep -E "^(PASS|FAIL|note|error|ERROR|check_)" $@.log; echo "exit $$status" >> $@.log; mv $@.log $@
+
+handoff-checks: $(CHECKS)
+	@failed=""; for check in $^; do \
+	  if ! tail -1 $$check | grep -qx "exit 0"; then \
+	    failed="$$failed $$(basename $$check)"; grep -E "^(FAIL|error)" $$check | sed "s/^/$$(basename $$check): /"; \
+	    mv $$check $$check.failed; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi
+	@echo "hand-off checks passed: $(notdir $(CHECKS))"
 
 # GDS as sign-off streams it, and the abstract
 $(HANDOFF)/$(DESIGN).gds: $(FINAL).gds
@@ -445,16 +460,12 @@ $(HANDOFF)/$(DESIGN).lef: $(FINAL).odb flow/handoff/abstract.tcl $(SETTINGS)
 
 $(VIEW_CHECKS)/gds: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef flow/handoff/check_gds.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/handoff/check_gds.py --gds $< --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN) > $@.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|check_gds)" $@.log; test $$status -eq 0
-	mv $@.log $@
+	$(PYTHON_EXE) flow/handoff/check_gds.py --gds $< --lef $(HANDOFF)/$(DESIGN).lef --top $(DESIGN) > $@.log 2>&1; $(check_done)
 
 $(VIEW_CHECKS)/abstract: $(HANDOFF)/$(DESIGN).lef $(FINAL).def flow/handoff/check_abstract.py flow/settings.tcl
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/handoff/check_abstract.py --lef $< --def $(FINAL).def --tech-lef $(TECH_LEF) \
-	  --settings flow/settings.tcl --top $(DESIGN) > $@.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|check_abstract)" $@.log; test $$status -eq 0
-	mv $@.log $@
+	  --settings flow/settings.tcl --top $(DESIGN) > $@.log 2>&1; $(check_done)
 
 # timing models, one session for each mode and corner, each with its early
 # companion
@@ -466,10 +477,8 @@ $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib $(HANDOFF)/$(DESIGN)_$(1)_$(2)_min.lib $(HAND
 
 $(VIEW_CHECKS)/model_$(1)_$(2): $(HANDOFF)/$(DESIGN)_$(1)_$(2).lib $(HANDOFF)/$(DESIGN)_$(1)_SS.lib flow/handoff/check_model.tcl
 	@mkdir -p $$(@D)
-	MODE=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) TOLERANCE_PS=$(MODEL_TOLERANCE_PS) WINDOW_CLOCK=vclk WINDOW_PS="270 350" \
-	  SS_MODEL=$(HANDOFF)/$(DESIGN)_$(1)_SS.lib sta -no_init -exit flow/handoff/check_model.tcl > $$@.log 2>&1; \
-	  status=$$$$?; grep -E "^(PASS|FAIL|note|check_model)" $$@.log; test $$$$status -eq 0
-	mv $$@.log $$@
+	MODE=$(1) CORNER=$(2) HANDOFF=$(HANDOFF) TOLERANCE_PS=$(MODEL_TOLERANCE_PS) WINDOW_CLOCK=vclk WINDOW_PS="$(if $(filter func,$(1)),270 350,none)" \
+	  SS_MODEL=$(HANDOFF)/$(DESIGN)_$(1)_SS.lib sta -no_init -exit flow/handoff/check_model.tcl > $$@.log 2>&1; $$(check_done)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_model,$(mode),$(corner)))))
 
@@ -483,11 +492,12 @@ $(HANDOFF)/$(DESIGN)_%.spef: $(FINAL).spef
 	@mkdir -p $(@D)
 	cp $< $@
 
+netlist_check = yosys -q -l $(2) -p "read_verilog $(1); select -assert-count 1 w:VDD; select -assert-count 1 w:VSS; \
+  select -assert-none c:* w:VDD %x:+[VDD] %d; select -assert-none c:* w:VSS %x:+[VSS] %d; stat" > /dev/null 2>&1
+
 $(VIEW_CHECKS)/netlist: $(HANDOFF)/$(DESIGN).v
 	@mkdir -p $(@D)
-	yosys -q -l $@.log -p "read_verilog $<; select -assert-count 1 w:VDD; select -assert-count 1 w:VSS; \
-	  select -assert-none c:* w:VDD %x:+[VDD] %d; select -assert-none c:* w:VSS %x:+[VSS] %d; stat" > /dev/null
-	mv $@.log $@
+	$(call netlist_check,$<,$@.log); $(check_done)
 
 # constraints of each mode as the final tree sets them, read back in sta on
 # the netlist with supplies and the SPEF
@@ -497,9 +507,7 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(FINAL).odb $(FINAL).spef constraints/%.sdc flow/ha
 
 $(VIEW_CHECKS)/sdc_%: $(HANDOFF)/$(DESIGN)_%.sdc $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_SS.spef flow/handoff/check_constraints.tcl
 	@mkdir -p $(@D)
-	MODE=$* BUILD=$(BUILD) HANDOFF=$(HANDOFF) sta -no_init -exit flow/handoff/check_constraints.tcl > $@.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|check_constraints)" $@.log; test $$status -eq 0
-	mv $@.log $@
+	MODE=$* BUILD=$(BUILD) HANDOFF=$(HANDOFF) sta -no_init -exit flow/handoff/check_constraints.tcl > $@.log 2>&1; $(check_done)
 
 # scan definition from the final database, read back by the chain flush on
 # the final netlist
@@ -507,30 +515,73 @@ $(HANDOFF)/$(DESIGN).scan: $(FINAL).odb $(HANDOFF)/work/shift_SS_flat.txt $(HAND
 	@mkdir -p $(@D) $(LOGS)
 	$(VIEW_ENV) OUT=$@ $(OPENROAD) -log $(LOGS)/view_scan.log flow/handoff/scan_definition.tcl
 
-$(VIEW_CHECKS)/scan: $(HANDOFF)/$(DESIGN).scan $(FINAL).v $(FLUSH_MODELS) tests/scan/scan_flush_tb.sv
+$(HANDOFF)/work/flush/Vscan_flush_tb: $(FINAL).v $(FLUSH_MODELS) tests/scan/scan_flush_tb.sv
+	@mkdir -p $(LOGS)
+	$(call timed,view_flush_build)$(VERILATOR_FLUSH) -Mdir $(@D) $^ > $(LOGS)/view_flush_build.log
+
+$(VIEW_CHECKS)/scan: $(HANDOFF)/$(DESIGN).scan $(HANDOFF)/work/flush/Vscan_flush_tb
 	@mkdir -p $(@D)
-	$(VERILATOR_FLUSH) -Mdir $(HANDOFF)/work/flush $(FINAL).v $(FLUSH_MODELS) tests/scan/scan_flush_tb.sv > $@.log
-	$(HANDOFF)/work/flush/Vscan_flush_tb +definition=$< >> $@.log; status=$$?; tail -3 $@.log; test $$status -eq 0
-	grep -q "^PASS scan flush" $@.log
-	mv $@.log $@
+	$(HANDOFF)/work/flush/Vscan_flush_tb +definition=$< > $@.log 2>&1; $(check_done)
 
 # the committed LEF, models and scan definition
 views/%: $(HANDOFF)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the checks must refuse an abstract with one pin on another layer, and a
-# model check whose tolerance is below its own rounding
-handoff-selftest: $(HANDOFF)/$(DESIGN).lef $(FINAL).def $(HANDOFF)/$(DESIGN)_func_SS.lib
-	@mkdir -p $(HANDOFF)/selftest
-	awk '/PIN hint_valid/ { pin = 1 } pin && /LAYER M4/ { sub(/M4/, "M6"); pin = 0 } { print }' $< > $(HANDOFF)/selftest/moved.lef
-	test $$(diff $< $(HANDOFF)/selftest/moved.lef | grep -c "^>") -eq 1
-	$(PYTHON_EXE) flow/handoff/check_abstract.py --lef $(HANDOFF)/selftest/moved.lef --def $(FINAL).def --tech-lef $(TECH_LEF) \
-	  --settings flow/settings.tcl --top $(DESIGN) > $(HANDOFF)/selftest/moved.log 2>&1 \
-	  && { echo "error: a pin moved to M6 was accepted"; exit 1; } || true
-	grep -q "^FAIL pins: hint_valid" $(HANDOFF)/selftest/moved.log
-	MODE=func CORNER=SS HANDOFF=$(HANDOFF) TOLERANCE_PS=-1 WINDOW_CLOCK=vclk WINDOW_PS="0 10000" \
-	  sta -no_init -exit flow/handoff/check_model.tcl > $(HANDOFF)/selftest/tolerance.log 2>&1 \
-	  && { echo "error: a negative tolerance was met"; exit 1; } || true
-	grep -q "^FAIL budget agreement" $(HANDOFF)/selftest/tolerance.log
-	@echo "the abstract and model checks refused their bad inputs"
+handoff-copy: $(COMMITTED_VIEWS)
+
+# every check must refuse one bad input: a pin moved to another layer (the
+# abstract and GDS checks), a cell without its VDD, a chain one flip-flop
+# short in the definition, a vclk period 100 ps short in the SDC, and a model
+# with one setup arc 10 ps late and a vclk insertion outside any window
+SELFTEST := $(HANDOFF)/selftest
+handoff-selftest: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_SS.spef \
+  $(HANDOFF)/$(DESIGN).scan $(HANDOFF)/work/flush/Vscan_flush_tb $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_func_SS.lib $(FINAL).def
+	@mkdir -p $(SELFTEST)/sdc/work $(SELFTEST)/model/work
+	awk '/PIN hint_valid/ { pin = 1 } pin && /LAYER M4/ { sub(/M4/, "M6"); pin = 0 } { print }' $< > $(SELFTEST)/moved.lef
+	test $$(diff $< $(SELFTEST)/moved.lef | grep -c "^>") -eq 1
+	$(PYTHON_EXE) flow/handoff/check_abstract.py --lef $(SELFTEST)/moved.lef --def $(FINAL).def --tech-lef $(TECH_LEF) \
+	  --settings flow/settings.tcl --top $(DESIGN) > $(SELFTEST)/moved.log 2>&1 \
+	  && { echo "error: the abstract check accepted a pin moved to M6"; exit 1; } || true
+	grep "^FAIL pins: hint_valid" $(SELFTEST)/moved.log
+	$(PYTHON_EXE) flow/handoff/check_gds.py --gds $(HANDOFF)/$(DESIGN).gds --lef $(SELFTEST)/moved.lef --top $(DESIGN) \
+	  > $(SELFTEST)/gds.log 2>&1 && { echo "error: the GDS check accepted a pin moved to M6"; exit 1; } || true
+	grep "^FAIL pin labels: hint_valid" $(SELFTEST)/gds.log
+
+	awk '!done && sub(/\.VDD\(VDD\)/, ".VDD()") { done = 1 } { print }' $(HANDOFF)/$(DESIGN).v > $(SELFTEST)/unpowered.v
+	test $$(diff $(HANDOFF)/$(DESIGN).v $(SELFTEST)/unpowered.v | grep -c "^>") -eq 1
+	$(call netlist_check,$(SELFTEST)/unpowered.v,$(SELFTEST)/unpowered.log) \
+	  && { echo "error: the netlist check accepted a cell without VDD"; exit 1; } || true
+	grep "Assertion failed" $(SELFTEST)/unpowered.log
+
+	awk '$$1 == "chain" { chain = $$2 } chain == 5 && $$1 == "length" { $$0 = "  length " ($$2 - 1) } { print }' \
+	  $(HANDOFF)/$(DESIGN).scan > $(SELFTEST)/short.scan
+	test $$(diff $(HANDOFF)/$(DESIGN).scan $(SELFTEST)/short.scan | grep -c "^>") -eq 1
+	$(HANDOFF)/work/flush/Vscan_flush_tb +definition=$(SELFTEST)/short.scan > $(SELFTEST)/short.log 2>&1 \
+	  && { echo "error: the flush accepted a chain one flip-flop short"; exit 1; } || true
+	grep "^FAIL scan flush" $(SELFTEST)/short.log
+
+	ln -sf $(abspath $(HANDOFF))/$(DESIGN).v $(abspath $(HANDOFF))/$(DESIGN)_SS.spef $(SELFTEST)/sdc/
+	cp $(HANDOFF)/$(DESIGN)_func.sdc.figures $(SELFTEST)/sdc/
+	awk '!done && /^create_clock -name vclk -period/ { $$5 = $$5 - 100; done = 1 } { print }' \
+	  $(HANDOFF)/$(DESIGN)_func.sdc > $(SELFTEST)/sdc/$(DESIGN)_func.sdc
+	test $$(diff $(HANDOFF)/$(DESIGN)_func.sdc $(SELFTEST)/sdc/$(DESIGN)_func.sdc | grep -c "^>") -eq 1
+	MODE=func BUILD=$(BUILD) HANDOFF=$(SELFTEST)/sdc sta -no_init -exit flow/handoff/check_constraints.tcl \
+	  > $(SELFTEST)/sdc.log 2>&1 && { echo "error: the SDC check accepted a shorter vclk period"; exit 1; } || true
+	grep "^FAIL setup slack" $(SELFTEST)/sdc.log
+
+	cp $(HANDOFF)/work/func_SS_flat.txt $(HANDOFF)/work/func_SS_undriven.sdc $(SELFTEST)/model/work/
+	cp $(HANDOFF)/$(DESIGN)_func_SS_min.lib $(SELFTEST)/model/
+	awk '/timing_type : setup_rising/ && !seen { setup = 2; seen = 1 } \
+	  setup && match($$0, /values\("[^"]*"\)/) { \
+	    sub(/values\("[^"]*"\)/, "values(\"" (substr($$0, RSTART + 8, RLENGTH - 10) + 10) "\")"); setup-- } \
+	  /pin\("vclk"\)/ { clock = 1 } clock && /max_clock_tree_path/ { tree = 1 } \
+	  tree && sub(/values\("[^"]*"\)/, "values(\"20000\")") { tree = 0; clock = 0 } { print }' \
+	  $(HANDOFF)/$(DESIGN)_func_SS.lib > $(SELFTEST)/model/$(DESIGN)_func_SS.lib
+	test $$(diff $(HANDOFF)/$(DESIGN)_func_SS.lib $(SELFTEST)/model/$(DESIGN)_func_SS.lib | grep -c "^>") -eq 3
+	MODE=func CORNER=SS HANDOFF=$(SELFTEST)/model TOLERANCE_PS=$(MODEL_TOLERANCE_PS) WINDOW_CLOCK=vclk WINDOW_PS="0 10000" \
+	  sta -no_init -exit flow/handoff/check_model.tcl > $(SELFTEST)/model.log 2>&1 \
+	  && { echo "error: the model check accepted a late setup arc and a long insertion"; exit 1; } || true
+	grep -E "^FAIL (budget agreement|insertion window)" $(SELFTEST)/model.log
+	test $$(grep -cE "^FAIL (budget agreement|insertion window)" $(SELFTEST)/model.log) -eq 2
+	@echo "every hand-off check refused its bad input"

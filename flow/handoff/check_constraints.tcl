@@ -27,6 +27,7 @@ if {$failed || [regexp {(Warning|Error)} $messages]} {
 
 set file [open $written.figures]
 set failures 0
+set compared 0
 foreach line [split [read $file] "\n"] {
   if {![regexp {^worst (max|min) (\S+) violators (\d+)$} $line -> side slack violators]} continue
   set read [sta::time_sta_ui [sta::worst_slack_cmd $side]]
@@ -35,8 +36,13 @@ foreach line [split [read $file] "\n"] {
   puts [format "%s %s slack: %.2f ps and %d violating endpoints in sta, %.2f ps and %d in openroad" \
     [expr {$ok ? "PASS" : "FAIL"}] [expr {$side eq "max" ? "setup" : "hold"}] $read $count $slack $violators]
   incr failures [expr {!$ok}]
+  incr compared
 }
 close $file
+if {$compared != 2} {
+  puts "FAIL figures: $compared of 2 worst slacks found in $written.figures"
+  exit 1
+}
 if {$failures} {
   exit 1
 }

@@ -31,6 +31,7 @@ set flat_setup [dict create]
 set flat_hold [dict create]
 set reference [dict create]
 set unconnected {}
+set generated {}
 foreach line [lines $work/${mode}_${corner}_flat.txt] {
   if {[regexp {^reference (\S+) \S+ (\S+) (\S+)$} $line -> clock late early]} {
     dict set reference $clock [list $late $early]
@@ -39,6 +40,8 @@ foreach line [lines $work/${mode}_${corner}_flat.txt] {
     dict set flat_hold $port $hold
   } elseif {[regexp {^port unconnected (\S+)$} $line -> port]} {
     lappend unconnected $port
+  } elseif {[regexp {^port generated (\S+)$} $line -> port]} {
+    lappend generated $port
   } elseif {[regexp {^port derated (\S+) (\S+) (\S+)$} $line -> port setup hold]} {
     dict set derated_setup $port $setup
     dict set derated_hold $port $hold
@@ -116,7 +119,7 @@ foreach line [lines $work/${mode}_${corner}_undriven.sdc] {
       lappend inner $port
       continue
     }
-    if {$port in $unconnected} continue
+    if {$port in $unconnected || $port in $generated} continue
     regsub {\-reference_pin \[get_pins \{[^\}]*\}\] } $options {} options
     set virtual [expr {$direction eq "input" ? "launch_$clock" : "capture_$clock"}]
     set_${direction}_delay $value -clock $virtual {*}$options [get_ports $port]
@@ -171,12 +174,16 @@ result "ports through the model" [expr {$compared > 0 && ![llength $missing]}] \
 result "budget agreement" [expr {$compared > 0 && $worst <= $tolerance}] \
   [format "worst difference %.2f ps at %s, setup and hold, within %s ps" $worst $worst_port $tolerance]
 puts [format "note: the model carries no derate; the 5%% derates of the flat timing take up to %.1f ps more from a port's slack" $ocv]
+if {[llength $generated]} {
+  puts "note: [llength $generated] ports whose registers take a clock generated inside the block have no arc in the model, first [lindex $generated 0]"
+}
 if {[llength $inner]} {
   puts "note: [llength $inner] ports are budgeted against clocks generated inside the block and have no arc in the model, first [lindex $inner 0]"
 }
 
 # clock insertion of the model against the neighbours' window, which at FF
-# is the SS window scaled by the tree's own FF to SS ratio
+# is the SS window scaled by the tree's own FF to SS ratio; the window is a
+# functional one, so shift states the insertion alone
 proc insertion {lib clock} {
   set file [open $lib]
   set text [read $file]
@@ -193,17 +200,21 @@ proc insertion {lib clock} {
   }
   return $found
 }
-lassign $::env(WINDOW_PS) low high
 set clock $::env(WINDOW_CLOCK)
 lassign [insertion $model $clock] earliest latest
-if {$corner ne "SS"} {
-  lassign [insertion $::env(SS_MODEL) $clock] slow_earliest slow_latest
-  set ratio [expr {($earliest + $latest) / ($slow_earliest + $slow_latest)}]
-  set low [expr {$low * $ratio}]
-  set high [expr {$high * $ratio}]
+if {$::env(WINDOW_PS) eq "none"} {
+  puts [format "note: %s has no insertion window, %s in the model from %.1f to %.1f ps" $mode $clock $earliest $latest]
+} else {
+  lassign $::env(WINDOW_PS) low high
+  if {$corner ne "SS"} {
+    lassign [insertion $::env(SS_MODEL) $clock] slow_earliest slow_latest
+    set ratio [expr {($earliest + $latest) / ($slow_earliest + $slow_latest)}]
+    set low [expr {$low * $ratio}]
+    set high [expr {$high * $ratio}]
+  }
+  result "insertion window" [expr {$earliest >= $low && $latest <= $high}] \
+    [format "%s in the model from %.1f to %.1f ps, window %.1f to %.1f ps" $clock $earliest $latest $low $high]
 }
-result "insertion window" [expr {$earliest >= $low && $latest <= $high}] \
-  [format "%s in the model from %.1f to %.1f ps, window %.1f to %.1f ps" $clock $earliest $latest $low $high]
 
 if {$failures} {
   puts "check_model: $failures checks failed"

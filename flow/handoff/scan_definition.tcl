@@ -5,14 +5,16 @@ set block [ord::get_db_block]
 set handoff $::env(HANDOFF)
 
 # the scan data inputs that a net reaches through buffers and inverters, and
-# the scan_out port behind the output gate
+# the scan_out port behind the output gate. Other output ports are left out,
+# because a flip-flop of a chain may also reach one through the buffers and
+# inverters of the functional logic.
 proc scan_loads {net} {
   set found {}
   set pending [list $net]
   while {[llength $pending]} {
     set pending [lassign $pending net]
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName]]
       }
     }
@@ -68,7 +70,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   while {1} {
     set loads [scan_loads $net]
     if {[llength $loads] != 1} {
-      error "chain $chain branches or stops after [llength $flops] flip-flops"
+      error "chain $chain branches or stops after [llength $flops] flip-flops, at [lmap load $loads {lindex $load 0}]"
     }
     lassign [lindex $loads 0] kind object
     if {$kind eq "port"} {

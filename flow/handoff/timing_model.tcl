@@ -57,6 +57,37 @@ foreach derated {1 0} {
     puts $figures "port [expr {$derated ? "derated" : "underated"}] $name [get_property $port slack_max] [get_property $port slack_min]"
   }
 }
+
+# In shift every scan flip-flop takes its group's clock, generated at a gate
+# inside the block, and the model would give its arcs the port clock's edges
+# instead. Ports whose worst paths start or end on such a clock therefore get
+# no arc in the model.
+set sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend sources [get_full_name $source]
+  }
+}
+set generated {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in $sources} continue
+  set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  foreach side {max min} {
+    foreach path [find_timing_paths $direction $port -path_delay $side] {
+      foreach end {startpoint_clock endpoint_clock} {
+        set clock [get_property $path $end]
+        if {$clock ni {"" NULL} && [get_property $clock is_generated]} {
+          lappend generated $name
+        }
+      }
+    }
+  }
+}
+set generated [lsort -unique $generated]
+foreach name $generated {
+  puts $figures "port generated $name"
+}
 close $figures
 
 # flat arrivals at the outputs, latest and earliest, with the SDC's load
@@ -110,9 +141,19 @@ set type ""
 set table ""
 set moved 0
 set expected 0
+set stripped 0
+set depth 0
 foreach line $lines {
+  if {$depth} {
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    continue
+  }
   set early_line $line
-  if {[regexp {^\s*library\s*\("?([^")]+)"?\)} $line -> name]} {
+  if {[regexp {^\s*timing\(\) \{} $line] && $pin in $generated} {
+    set depth 1
+    incr stripped
+    continue
+  } elseif {[regexp {^\s*library\s*\("?([^")]+)"?\)} $line -> name]} {
     set early_line [string map [list $name ${name}_min] $line]
   } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set type ""
@@ -153,4 +194,4 @@ foreach {suffix content} [list "" $late _min $early] {
   puts -nonewline $file [join $content "\n"]
   close $file
 }
-puts "models: $moved clock to output tables moved on [dict size $arrivals] outputs"
+puts "models: $moved clock to output tables moved on [dict size $arrivals] outputs, $stripped arcs left out on [llength $generated] ports of generated clocks"
