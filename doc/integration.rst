@@ -8,19 +8,25 @@ grid around it, and times it through the Liberty models below. Ports, clocks
 and modes are those of the Rysyn-MVM interface document and the Rysyn-MVM
 specification, which this note does not repeat.
 
-The views come from the database of run 15 of the run records: the ECO stage
-of commit 55a5f4c on the routing of run 13, a clean checkout of commit
-d4cd511 (RTL frozen at c8a66d9). Every figure below is from that database
-unless another run is named. The block is not signed off, and the open items
-listed in the README apply to these views.
+The views in ``views/`` and every figure below come from the database of
+run 15 of the run records: the ECO stage of commit 55a5f4c on the routing of
+run 13, a clean checkout of commit d4cd511 (RTL frozen at c8a66d9). Figures
+of another run name it. The block is not signed off, and the open items
+listed in the README apply to these views. A later database gives new views
+by the same make target, and its figures replace the ones given here.
 
 Views
 -----
 
 ``make handoff`` writes every view from the final database into
-``build/rysyn_mvm/handoff`` and reads each one back with another tool than the
-one that wrote it. The LEF, the Liberty models and the scan definition are
-also kept in ``views/``, and sign-off compares them with the ones just built.
+``build/rysyn_mvm/handoff`` (target ``handoff-views``) and reads each one back
+with another tool than the one that wrote it (target ``handoff-checks``). A
+failing check does not stop the others. ``handoff-checks`` fails at the end
+and names each failed check, which the next run repeats. ``make
+handoff-selftest`` gives every check one bad input and fails unless the check
+refuses it. The LEF, the Liberty models and the scan definition are kept in
+``views/`` (``make handoff-copy``), and sign-off compares them with the ones
+just built.
 
 .. list-table::
    :header-rows: 1
@@ -46,19 +52,53 @@ also kept in ``views/``, and sign-off compares them with the ones just built.
        which times it with the SDCs
    * - ``rysyn_mvm_SS.spef``, ``rysyn_mvm_FF.spef``
      - OpenROAD extraction of the final stage
-     - OpenSTA, with the netlist and the SDCs
+     - OpenSTA, with the netlist and the SDCs (the SS file)
    * - ``rysyn_mvm_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - OpenROAD ``write_sdc`` at SS, reference registers resolved
-     - OpenSTA, whose worst setup and hold slacks must equal those of the
-       writing session
+     - OpenSTA on the netlist and SPEF, whose worst setup and hold slacks and
+       counts of violating endpoints must equal those of the writing session
+       within 0.5 ps
    * - ``rysyn_mvm.scan``
      - ``flow/handoff/scan_definition.tcl``, chains traced on the final
        database
-     - the chain flush testbench (Verilator) on the final netlist
+     - the chain flush testbench (Verilator) on the final netlist, which
+       shifts every chain at the length, group and inversion of the
+       definition
 
 The kit has one set of extraction rules, so the SS and FF parasitics are the
 same file. The macros have no layout in the kit and stay empty cells in the
-GDS, judged by their LEF pins.
+GDS, judged by their LEF pins. The order of the flip-flops in the scan
+definition is traced on the database alone, and no other tool reads it back.
+
+``make handoff`` ran on run 15's database from an empty hand-off folder in
+29 minutes with three threads, with these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Result
+   * - GDS
+     - passes: one top cell, 277.776 by 232.2 um, 399 pins labelled on
+       their layers
+   * - Abstract
+     - passes: 399 pins with equal shapes in the LEF and the DEF, 130 west,
+       131 east and 136 south, 22 straps of each supply on M9
+   * - Netlist
+     - passes: 159,083 cells, each on ``VDD`` and ``VSS``
+   * - SDC, ``func`` and ``capture``
+     - passes: setup +21.62 ps and hold +26.64 ps at SS in OpenSTA and in
+       the writing session, no violating endpoint
+   * - SDC, ``shift``
+     - passes: setup +95.96 ps and hold -61.21 ps at SS with 9 violating
+       endpoints, equal in both (shift hold is an open item of the README)
+   * - Scan definition
+     - passes: 16 chains of 1124 to 1132 flip-flops shifted 3412 times,
+       36,568 bits compared without a mismatch
+   * - Timing models
+     - budgets agree on every model (Timing models). The ``func`` models
+       fail the insertion window at SS and at FF.
 
 Placement and pins
 ------------------
@@ -129,10 +169,11 @@ its M9 pins, is:
 Static drop is linear in current, so at 1.25 times functional peak the block
 takes 0.85% of VDD, and the chip's grid and bumps may drop at most 2.15% on
 VDD and 2.30% on VSS at that power. In shift the chip's part may be at most
-1.81% on VSS and 1.89% on VDD. Run 15 changed only threshold flavours of a few
-cells after run 13's routing, which leaves these drops unchanged within the
-figures' rounding. The macro power behind the functional figure is the
-requirements' per-macro figure, not a view of the macros.
+1.81% on VSS and 1.89% on VDD. These drops were measured on run 13's
+database. Run 15 swapped the threshold flavour of 11 cells on the same
+routing, and its drop has not been measured. The macro power behind the
+functional figure is the requirements' per-macro figure, not a view of the
+macros.
 
 Clocks
 ------
@@ -189,9 +230,15 @@ SDC names, whose arrival the Liberty model check uses:
    * - ``hclk``, SS
      - ``u_config.u_ahb.stripe_x0[0]``
      - 192.8 and 175.7 ps
+   * - ``vclk``, FF
+     - ``lane[1].u_lane.y_carry3[22]``
+     - 212.8 and 201.7 ps
+   * - ``hclk``, FF
+     - ``u_config.u_ahb.stripe_x0[3]``
+     - 108.4 and 100.3 ps
 
-These arrivals are without derates, as the models are. The FF figures come
-from the FF model sessions, which have not run on this database yet.
+These arrivals are without derates, as the models are. They come from the
+model sessions of run 15's database.
 
 Timing models
 -------------
@@ -223,8 +270,11 @@ its own holds the model and its companion, with clocks on the block's clock
 pins and the block's port budgets set against virtual clocks whose latency is
 the reference register's arrival. Every budgeted port's setup and hold slack
 must then equal the flat slack of the session that wrote the model, without
-derates on either side, within 2 ps. The model's ``vclk`` insertion must lie
-in the window above.
+derates on either side, within 2 ps. The ``func`` model's ``vclk`` insertion,
+from its earliest to its latest register, must lie in the window of the
+Clocks section. At FF the check scales the SS window by the model's own ratio
+of FF to SS insertion (earliest plus latest), which is 0.672 on this
+database.
 
 .. list-table::
    :header-rows: 1
@@ -241,27 +291,41 @@ in the window above.
      - 267.9 to 388.7 ps, outside 270 to 350 ps (fails)
      - 55.4 ps
    * - ``func``, FF
-     - not run
-     -
-     -
-     -
-   * - ``shift``, SS and FF
-     - not run
-     -
-     -
-     -
+     - 335
+     - 0.00 ps
+     - 172.5 to 268.7 ps, outside 181.4 to 235.2 ps (fails)
+     - 32.9 ps
+   * - ``shift``, SS
+     - 5
+     - 0.00 ps
+     - 164.5 to 345.2 ps, no window
+     - 26.5 ps
+   * - ``shift``, FF
+     - 5
+     - 0.00 ps
+     - 93.1 to 230.6 ps, no window
+     - 15.8 ps
 
 Note that the output arcs agree by construction, since their tables are
 pinned to the flat arrivals, so for outputs the check shows only that the
 load and the two libraries are read as intended. The input arcs are the
-tool's own and agree to within 0.001 ps. The model's ``vclk`` insertion runs
-from the earliest to the latest of all registers and macros, and its latest
-figure is the open insertion item of the clock tree.
+tool's own and agree within 0.005 ps. The model's ``vclk`` insertion runs
+from the earliest to the latest of all registers and macros. Both ends miss
+the window at both corners, which is the open insertion item of the clock
+tree, so ``make handoff`` builds every view and fails in ``handoff-checks``
+on ``model_func_SS`` and ``model_func_FF`` alone.
 
-In ``shift`` the scan ports are timed against the four group clocks, which are
-generated at gates inside the block. ``write_timing_model`` attaches no arc to
-a clock without a port, so the shift models carry the functional ports and
-``scan_phase`` only, and the scan definition gives the scan ports' timing.
+In ``shift`` every scan flip-flop takes its group's clock, which is generated
+at the group's gate inside the block with its own stagger.
+``write_timing_model`` gives such arcs the edges of ``vclk`` at the pin, which
+puts them whole ``vclk`` periods off (by up to 7.5 ns on this database). The
+shift models therefore leave out the arcs of the 366 ports whose worst paths
+start or end at a group clock, and carry ``ahb_hready`` and ``scan_phase``
+alone. The functional ports are timed by the ``func`` and ``capture``
+constraints, since their flip-flops take scan data in shift, and the scan
+definition gives the timing of the scan ports. The insertion window applies
+to functional timing only, so the shift models' insertion is stated and not
+checked.
 
 Resets
 ------
@@ -283,14 +347,36 @@ the 4 ns port budget at SS and FF, with 5% derates. It also states the rules
 for ``scan_en``, the phase ring and ``scan_phase``. The flush testbench reads
 it and shifts every chain of the final netlist against it.
 
-The definition is written from the slacks of the shift model sessions, so it
-has not been generated from this database yet. The scan stage's definition of
-run 13 gives 16 chains of 1124 to 1132 flip-flops, 0.7% apart.
+On run 15's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
+The slacks in the definition come from the shift model sessions, which time
+the ports without the specification's port driver, clock pins included.
+Their worst figures are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port, corner
+     - Worst setup slack
+     - Worst hold slack
+   * - ``scan_in``, SS
+     - 5.814 ns
+     - -0.055 ns (12 of 16 ports below zero)
+   * - ``scan_in``, FF
+     - 5.865 ns
+     - -0.044 ns (9 of 16)
+   * - ``scan_out``, SS
+     - 5.498 ns
+     - 0.034 ns
+   * - ``scan_out``, FF
+     - 5.666 ns
+     - -0.029 ns (8 of 16)
 
 Shift hold at FF misses on ``scan_out`` ports launched by the ``hclk``
 flip-flops that end the chains, as the README's open items give. The chip's
 tester must sample ``scan_out`` with the margin that the definition's hold
-slack leaves, or wait for the fix.
+slack leaves, or wait for the fix. A negative hold slack at ``scan_in`` must
+likewise be given back from the chip's side of the 4 ns budget.
 
 Test power in shift, with random scan data at half toggle and each group's
 charge spread over the 2.5 ns before the next group's edge, is 25.1, 33.4,
