@@ -42,13 +42,6 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc gate_location {gate} {
-  set inst [sta::sta_to_db_inst $gate]
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-}
-
 # each gate beside the centre of its sinks, so that its own tree stays compact
 proc place_clock_gates {} {
   foreach gate [clock_gates] {
@@ -90,6 +83,33 @@ proc move_beside_port {inst port} {
   $inst setPlacementStatus PLACED
 }
 
+# a chain of delay buffers ahead of a gate's clock pin, built in the database
+# directly, because insert_buffer rebuilds the clock network after every
+# buffer and took over half an hour for a tree of this size
+proc add_delay_buffers {gate count cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set inst [sta::sta_to_db_inst $gate]
+  set clock_pin [$inst findITerm CLK]
+  set box [$inst getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    while {[$block findInst "clock_delay_$::clock_delay_index"] ne "NULL"} {
+      incr ::clock_delay_index
+    }
+    set name "clock_delay_$::clock_delay_index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+}
+set ::clock_delay_index 0
+
 # delay buffers ahead of each gate of a clock until the mean arrival at its
 # sinks comes within one buffer of the latest gate's; in rounds, since each
 # buffer also loads the tree above it
@@ -111,13 +131,8 @@ proc balance_clock_gates {clock delay_cell step rounds} {
     set added 0
     foreach entry $gates arrival $arrivals {
       set count [expr {int(($target - $arrival) / $step)}]
-      set gate [lindex $entry 0]
-      set clock_pin [gate_pin $gate CLK]
-      for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -load_pins $clock_pin \
-          -buffer_cell $delay_cell -buffer_name clock_delay -net_name clock_delay_net -location [gate_location $gate]
-        incr added
-      }
+      add_delay_buffers [lindex $entry 0] $count $delay_cell
+      incr added $count
     }
     puts [format "balance %s round %d: mean arrivals %.1f to %.1f ps, %d delay buffers" \
       $clock $round [tcl::mathfunc::min {*}$arrivals] $target $added]
@@ -125,4 +140,79 @@ proc balance_clock_gates {clock delay_cell step rounds} {
     if {!$added} break
   }
   return $inserted
+}
+
+# halves of a sink list, split at the median across the longer side of their
+# bounding box, until each part fits within span and holds at most largest
+# sinks, or is too small to split
+proc split_sinks {iterms span smallest largest} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {($width <= $span && $height <= $span && [llength $iterms] <= $largest) || [llength $iterms] < 2 * $smallest} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span $smallest $largest] \
+    [split_sinks [lrange $sorted $half end] $span $smallest $largest]]
+}
+
+# a gate whose registers spread wider than span gets a copy for each part,
+# on the same clock, enable and test enable; the copies keep the gate's
+# shift group in their names, which the shift constraints select by
+proc split_spread_gates {clock span smallest largest} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach gate [clock_gates] {
+    if {[gate_clock $gate] ne $clock} continue
+    set inst [sta::sta_to_db_inst $gate]
+    set output [$inst findITerm GCLK]
+    set gated [$output getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set parts [split_sinks $sinks $span $smallest $largest]
+    if {[llength $parts] < 2} continue
+    set name [$inst getName]
+    if {![regexp {^(.*)(\.[a-z0-9_]+\.u_icg)$} $name -> prefix suffix]} {
+      error "clock gate $name is not named as a wrapper's gate"
+    }
+    set index 0
+    foreach part [lrange $parts 1 end] {
+      incr index
+      set copy [odb::dbInst_create $block [$inst getMaster] "${prefix}_part${index}${suffix}"]
+      $copy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+      $copy setPlacementStatus PLACED
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_part${index}"]
+      $net setSigType [$gated getSigType]
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr added
+    }
+  }
+  return $added
 }

@@ -12,6 +12,13 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [concat $dont_use $place_dont_use]
 set_max_fanout 24 [current_design]
 
+# ports that the chains reach, buffered now that they are stitched
+puts "ports: [buffer_bare_ports $port_buffer] buffered after stitching"
+
+# gates whose registers spread wide, split into copies among them, so that
+# each copy's own tree stays one level deep
+puts "vclk: [split_spread_gates vclk $gate_split_span $gate_split_smallest $gate_split_largest] gate copies added"
+
 # clock gates beside their registers
 place_clock_gates
 puts "vclk: [size_clock_gates vclk $clock_gate_cell] gates sized to $clock_gate_cell"
@@ -26,24 +33,26 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*"] -filt
     -buffer_name macro_clock -net_name macro_clock_net -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]]
 }
 
-# trees below the gates
+# trees below the gates; a gate with few sinks drives them itself
 set gated_nets {}
 foreach gate [clock_gates] {
   set net [get_nets -of_objects [gate_pin $gate GCLK]]
-  if {[llength [get_pins -of_objects $net -filter "direction==input"]] > 1} {
+  if {[llength [get_pins -of_objects $net -filter "direction==input"]] > $leaf_direct_limit} {
     lappend gated_nets [[sta::sta_to_db_net $net] getName]
   }
 }
-clock_tree_synthesis \
-  -clk_nets [join $gated_nets " "] \
-  -root_buf $leaf_root_buffer \
-  -buf_list $leaf_buffers \
-  -wire_unit $clock_wire_unit \
-  -sink_clustering_enable \
-  -sink_clustering_size $leaf_cluster_size \
-  -sink_clustering_max_diameter $leaf_cluster_diameter \
-  -distance_between_buffers $leaf_buffer_distance \
-  -dont_use_dummy_load
+if {[llength $gated_nets]} {
+  clock_tree_synthesis \
+    -clk_nets [join $gated_nets " "] \
+    -root_buf $leaf_root_buffer \
+    -buf_list $leaf_buffers \
+    -wire_unit $clock_wire_unit \
+    -sink_clustering_enable \
+    -sink_clustering_size $leaf_cluster_size \
+    -sink_clustering_max_diameter $leaf_cluster_diameter \
+    -distance_between_buffers $leaf_buffer_distance \
+    -dont_use_dummy_load
+}
 
 # deep gates on a trunk of their own
 # gates whose own tree is deep take their clock from a second trunk with few
@@ -65,23 +74,40 @@ foreach gate [clock_gates] {
 puts "vclk: [llength $deep_pins] gates on the deep trunk, [llength $main_pins] on the main trunk"
 
 # trunk drivers
-insert_buffer -net [get_nets vclk] -load_pins $deep_pins -buffer_cell $clock_port_buffer \
-  -buffer_name vclk_deep -net_name vclk_deep_net
-insert_buffer -net [get_nets vclk] -load_pins $main_pins -buffer_cell $clock_port_buffer \
-  -buffer_name vclk_main -net_name vclk_main_net
 set trunk_nets {}
-foreach pin [list [lindex $deep_pins 0] [lindex $main_pins 0]] {
-  lappend trunk_nets [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+foreach {pins name} [list $deep_pins vclk_deep $main_pins vclk_main] {
+  if {![llength $pins]} continue
+  insert_buffer -net [get_nets vclk] -load_pins $pins -buffer_cell $clock_port_buffer \
+    -buffer_name $name -net_name ${name}_net
+  lappend trunk_nets [[sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]] getName]
 }
 set clock_mux [[get_pins -of_objects [get_nets hclk] -filter "direction==input"] instance]
 
 # trees above the gates
-# the hclk trunk starts at the clock mux, which passes hclk in functional
-# mode; the wire unit is given, since a second run of the tree builder in one
+# the wire unit is given, since a second run of the tree builder in one
 # session otherwise stops with CTS-0065
-lappend trunk_nets [[sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $clock_mux -filter "direction==output"]]] getName]
 clock_tree_synthesis \
   -clk_nets [join $trunk_nets " "] \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -wire_unit $clock_wire_unit \
+  -sink_clustering_enable \
+  -sink_clustering_size $trunk_cluster_size \
+  -sink_clustering_max_diameter $trunk_cluster_diameter \
+  -distance_between_buffers $trunk_buffer_distance \
+  -no_insertion_delay \
+  -dont_use_dummy_load
+
+# the hclk trunk starts at the clock mux, which passes hclk in functional
+# mode, with a port buffer after the mux, whose AO22 gave 282 ps of slew into
+# the wire to the tree's root in run 16; the vclk trunk's clustering and
+# repeaters are left out here
+set muxed [get_nets -of_objects [get_pins -of_objects $clock_mux -filter "direction==output"]]
+set hclk_loads [get_pins -of_objects $muxed -filter "direction==input"]
+insert_buffer -net $muxed -load_pins $hclk_loads -buffer_cell $clock_port_buffer -buffer_name hclk_main -net_name hclk_main_net
+set hclk_trunk [[sta::sta_to_db_net [get_nets -of_objects [lindex $hclk_loads 0]]] getName]
+clock_tree_synthesis \
+  -clk_nets $hclk_trunk \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -wire_unit $clock_wire_unit \
@@ -92,14 +118,16 @@ clock_tree_synthesis \
 # trunk drivers and the clock mux at the clock pins
 # the tree builder leaves the drivers of its root nets among their loads, so
 # they are moved to the ports, to keep the port nets short
-foreach net [lrange $trunk_nets 0 1] {
+foreach net $trunk_nets {
   move_beside_port [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst] vclk
 }
 move_beside_port [sta::sta_to_db_inst $clock_mux] hclk
+move_beside_port [[[[ord::get_db_block] findNet $hclk_trunk] getFirstOutput] getInst] hclk
 
 # balance at the gates
 balance_clock_gates vclk $clock_delay_cell $clock_delay_step 3
 balance_clock_gates hclk $clock_delay_cell $clock_delay_step 3
+estimate_parasitics -placement
 write_db $build/6_tree.odb
 repair_clock_nets
 detailed_placement

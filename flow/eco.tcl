@@ -70,12 +70,12 @@ proc find_eco_inst {block name} {
   return $inst
 }
 
-# an RVT cell on a failing setup path at SS becomes LVT, and goes back when
-# that brings hold below its margin or below where it stood
+# an RVT cell on a setup path at SS within the margin becomes LVT, and goes
+# back when that brings hold below its margin or below where it stood
 set setup_swaps 0
-for {set round 0} {$round < 5 && [setup_wns] < $setup_margin_ps} {incr round} {
+for {set round 0} {$round < 5 && [setup_wns] < $eco_setup_margin_ps} {incr round} {
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -slack_max $setup_margin_ps] {
+  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -slack_max $eco_setup_margin_ps] {
     foreach pin [[$path_end path] pins] {
       set cells [get_cells -quiet -of_objects $pin]
       if {[llength $cells] == 1 && [string match *_R [get_property $cells ref_name]]} {
@@ -99,12 +99,12 @@ for {set round 0} {$round < 5 && [setup_wns] < $setup_margin_ps} {incr round} {
     $inst swapMaster $faster
     set hold_after [hold_wns]
     if {[setup_wns] < $setup_before
-        || ($hold_after < $hold_margin_ps && $hold_after < $hold_before)} {
+        || ($hold_after < $eco_hold_margin_ps && $hold_after < $hold_before)} {
       $inst swapMaster $slower
     } else {
       incr swapped
     }
-    if {[setup_wns] >= $setup_margin_ps} {
+    if {[setup_wns] >= $eco_setup_margin_ps} {
       break
     }
   }
@@ -115,13 +115,13 @@ for {set round 0} {$round < 5 && [setup_wns] < $setup_margin_ps} {incr round} {
 }
 puts $summary "setup swaps $setup_swaps"
 
-# hold at FF by the opposite swap: an LVT cell on a short path becomes RVT,
-# and goes back when that costs setup
+# hold at FF by the opposite swap: an LVT cell on a path within the hold
+# margin becomes RVT, and goes back when that costs setup
 set hold_swaps 0
 for {set round 0} {$round < 5} {incr round} {
   # the paths are read out before any swap, which makes them stale
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 200 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 200 -slack_max $eco_hold_margin_ps] {
     foreach pin [[$path_end path] pins] {
       set cells [get_cells -quiet -of_objects $pin]
       if {[llength $cells] == 1 && [string match *_L [get_property $cells ref_name]]} {
@@ -139,8 +139,9 @@ for {set round 0} {$round < 5} {incr round} {
       continue
     }
     set faster [$inst getMaster]
+    set setup_before [setup_wns]
     $inst swapMaster $slower
-    if {[setup_wns] < $setup_margin_ps} {
+    if {[setup_wns] < $eco_setup_margin_ps && [setup_wns] < $setup_before} {
       $inst swapMaster $faster
     } else {
       incr swapped

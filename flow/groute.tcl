@@ -32,14 +32,14 @@ proc report_slack {summary label} {
 report_slack $summary "routed"
 
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin_percent -cap_margin $cap_margin_percent
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns $setup_repair_tns -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization
+repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns $setup_repair_tns -max_utilization $max_utilization
+repair_timing -hold -hold_margin $groute_hold_margin_ps -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt

@@ -2,15 +2,24 @@
 set clock_wire_unit 10
 set leaf_root_buffer BUFx12f_ASAP7_75t_L
 set leaf_buffers {BUFx12f_ASAP7_75t_L}
-set leaf_cluster_size 24
-set leaf_cluster_diameter 50
+set leaf_cluster_size 20
+set leaf_cluster_diameter 30
 set leaf_buffer_distance 100
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set deep_gate_insertion 120
 set clock_gate_cell ICGx5_ASAP7_75t_L
-set clock_port_buffer BUFx24_ASAP7_75t_L
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set gate_split_span 40
+set gate_split_smallest 12
+set gate_split_largest 24
+set leaf_direct_limit 24
+set clock_port_buffer BUFx24_ASAP7_75t_R
+# the port buffer's cell stays out of the trunk's list, since the tree
+# builder skips a net whose driver is one of its own buffers (CTS-0105)
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set trunk_cluster_size 8
+set trunk_cluster_diameter 30
+set trunk_buffer_distance 60
 # the step is no less than one delay buffer at SS, so that balancing never
 # overshoots the latest gate
 set clock_delay_cell BUFx2_ASAP7_75t_L
@@ -21,6 +30,16 @@ set setup_margin_ps 0
 # scan_en's paths in shift are repaired after the tree on placement parasitics, with this margin for routing
 set shift_setup_margin_ps 100
 set hold_margin_ps 10
+# global routes underestimate the detailed router's wires: run 13 met slew at
+# global routing and missed it on 218 pins after detailed routing, by up to 22%
+set slew_margin_percent 25
+set cap_margin_percent 10
+set groute_setup_margin_ps 10
+set groute_hold_margin_ps 20
+# the ECO stage leaves this much at every corner for the difference between
+# the flow's extraction and sign-off's
+set eco_setup_margin_ps 10
+set eco_hold_margin_ps 10
 set setup_repair_tns 20
 set max_utilization 75
 
