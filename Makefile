@@ -228,7 +228,7 @@ stream-selftest:
 	@echo "the stream refused a via without its LEF"
 
 # the project's own checks, as make targets, which run after sign-off
-OWN_CHECKS := check-reset check-clock-tree check-utilization check-slvt check-shift-ir scan-flush
+OWN_CHECKS := check-reset check-clock-tree check-utilization check-slvt check-shift-ir scan-flush handoff-checks
 FINAL_CHECK_FILES := RESET_NETLIST=$(BUILD)/9_final.v SCAN_NETLIST=$(BUILD)/9_final.v \
   CLOCK_ODB=$(BUILD)/9_final.odb CLOCK_SPEF=$(BUILD)/9_final.spef \
   SHIFT_IR_ODB=$(BUILD)/9_final.odb SHIFT_IR_SPEF=$(BUILD)/9_final.spef
@@ -240,7 +240,7 @@ CHECK_MAKE = $(MAKE)
 # every stage whose inputs changed is built again, from a clean checkout all
 # of them; the own checks run whatever the verdict, and the target fails with
 # sign-off's exit code, or when it passed, with theirs
-signoff: $(BUILD)/9_final.gds
+signoff: $(BUILD)/9_final.gds handoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full; \
 	verdict=$$?; \
 	checks=0; \
