@@ -435,32 +435,40 @@ The tree is built on the stitched design by the clock tree stage
 (``flow/cts.tcl``, with the procedures of ``flow/clock_balance.tcl``), in
 this order:
 
-1. Every clock gate is moved to the centre of its sinks, so that its own tree
-   stays compact.
-2. Every ``vclk`` gate is sized up to ``ICGx5_ASAP7_75t_L``, whose delay in
+1. Every gate whose registers spread wider than 40 um, or that clocks more
+   than 24 registers, is split into copies on the same clock, enable and
+   test enable, by halving its registers across the longer side of their
+   bounding box until each part fits, while a part keeps at least 12. A copy
+   is named after its gate with ``_part`` and a number ahead of the shift
+   group or macro name, so the shift constraints select it with its gate.
+2. Every clock gate is moved to the centre of its sinks.
+3. Every ``vclk`` gate is sized up to ``ICGx5_ASAP7_75t_L``, whose delay in
    place is about 24 ps at SS, against an estimated 40 ps for the wrapper's
    ICGx2 from the Liberty tables.
-3. A buffer is placed beside each macro clock pin, because the pin's load
+4. A buffer is placed beside each macro clock pin, because the pin's load
    would give the gate alone a slow edge.
-4. The trees below the gates are built first, from the gate outputs to the
-   flip-flops and macro buffers.
-5. Each ``vclk`` gate whose own tree is deep takes its clock from a trunk of
-   its own with few sinks, so that its clock arrives early, and the other
-   gates share the main trunk. Each trunk has its own driver.
-6. The trees above the gates are built from the two ``vclk`` trunks and from
-   the clock mux output for ``hclk``. The trunk drivers and the clock mux are
-   then moved beside the clock pins, to keep the port nets short.
-7. Delay buffers are inserted ahead of the shallow gates of each clock, in up
+5. A gate with more than 24 sinks gets a tree of its own; the others drive
+   their registers directly.
+6. The ``vclk`` trunk is built from a BUFx24 beside the clock pin to every
+   gate, with clusters of at most 8 gates within 30 um and repeaters at most
+   60 um apart. The ``hclk`` trunk is built apart, from a BUFx24 after the
+   clock mux, whose own output is too weak for the wire to the tree's root.
+   Both drivers and the clock mux then stand beside the clock pins. A gate
+   whose own tree takes more than 120 ps takes its clock from a second
+   ``vclk`` trunk, so that it arrives early; since the split, no gate does.
+7. Delay buffers are inserted ahead of the early gates of each clock, in up
    to three rounds, until the mean sink arrival of every gate is within one
    buffer delay of the latest gate's. The delay step is no less than one
    buffer's delay at SS, so the balance never overshoots.
 
 The clock nets are then repaired, and setup and hold are repaired in
-``func``. A second session repairs hold in ``shift`` on the chain links,
-which the functional session does not time. The targets are an insertion of
-at most 350 ps and a skew within 80 ps at SS and FF, and a clock arrival
-between 270 and 350 ps at SS at the registers on the ``src_`` and ``hint_``
-ports (Timing). The figures of each tree are in the run records.
+``func``. Two further sessions, one at SS and one at FF, repair setup on the
+``scan_en`` paths and hold in ``shift``. Each loads one corner, because with
+both loaded the shift groups' generated clocks take the slow corner's
+latency at the fast corner too. The targets are an insertion of at most
+350 ps and a skew within 80 ps at SS and FF, and a clock arrival between 270
+and 350 ps at SS at the registers on the ``src_`` and ``hint_`` ports
+(Timing). The figures of each tree are in the run records.
 
 Resets
 ^^^^^^
@@ -614,9 +622,14 @@ with the gate inputs, but their own delay is not measured.
 Floorplan
 ---------
 
-The core is sized at 54% utilization (standard cells and macros over the core
-area), 1.2:1 width to height, from the first synthesis. Data flows west to
-east.
+The core is 273.456 x 227.880 um inside a 2.16 um margin, so the die is
+277.776 x 232.200 um (64,500 um2, against the limit of 65,000 um2). The
+figures were derived once, at RTL freeze, from the synthesized netlist of
+the frozen RTL: 19,299 um2 of cells and 14,348 um2 of macros at 54%
+utilization give 62,310 um2 of core, which at 1.2:1 width to height and
+rounded to whole rows (0.27 um) and sites (0.054 um) gives the outline. The
+floorplan settings hold the outline itself since then, so that a later
+netlist cannot move it. Data flows west to east.
 
 - The eight banks stand in the western half in two rows of four. Their pins
   are all on one vertical edge, on M4, so the banks are mirrored in pairs to
@@ -806,6 +819,14 @@ the long paths of run 2 also let synthesis map resolve with fewer duplicated
 gates. The flip-flops went from 17,249 to 17,314, because the timing changes
 added local reset copies, booth digit registers and select copies, and the
 record change removed about 210.
+
+Synthesis maps the RTL's register arrays to flip-flops word by word ahead
+of its generic passes. Its memory passes otherwise join the words of small
+arrays into wider ones (``table_key`` of the cluster, 8 words of 5 bits,
+became 2 of 20), and the flip-flops then carry names of other words than the
+RTL's, by which sign-off pairs the final netlist with the RTL. With it the
+frozen RTL synthesizes to 135,295 cells, with the same 18,040 scan
+flip-flops and the same flip-flops in every unit.
 
 RTL freeze
 ----------

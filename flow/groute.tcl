@@ -39,7 +39,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $groute_setup_margin_ps -repair_tns $setup_repair_tns -max_utilization $max_utilization
-repair_timing -hold -hold_margin $groute_hold_margin_ps -max_utilization $max_utilization
+repair_timing -hold -hold_margin $hold_margin_ps -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt

@@ -35,7 +35,6 @@ set hold_margin_ps 10
 set slew_margin_percent 25
 set cap_margin_percent 10
 set groute_setup_margin_ps 10
-set groute_hold_margin_ps 20
 # the ECO stage leaves this much at every corner for the difference between
 # the flow's extraction and sign-off's
 set eco_setup_margin_ps 10

@@ -236,3 +236,30 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - pass
      - 159,073 cells
+   * - 16
+     - 6efae17 (RTL c8a66d9, synthesis of a033f0e)
+     - global placement
+     - -159.4
+     - -3.748
+     - -6.4
+     - 0.099
+     - not run
+     - 19,292 synthesized, 21,480 placed
+   * - 16
+     - 6efae17 (RTL c8a66d9)
+     - clock tree, repaired
+     - 2.0
+     - 0.0
+     - 9.2
+     - not routed
+     - not run
+     - 157,667 instances
+   * - 16
+     - 6efae17 (RTL c8a66d9)
+     - global routing, before repair
+     - -60.8
+     - -1.863
+     - -3.8
+     - 0
+     - not run
+     - 1.24 m of global routes

@@ -1,0 +1,223 @@
+Run 16: closure changes on the frozen RTL
+=========================================
+
+Run 16 takes the frozen RTL through the flow with the changes below, each
+made against a cause found in run 13's database or run 14's sign-off. It ran
+in a build folder of its own from synthesis on, at eight threads up to scan
+stitching and ten from the clock tree on, so it is a development run and not
+the clean-checkout ``make signoff`` that closure needs.
+
+Outline
+-------
+
+The core is the fixed 273.456 x 227.880 um of the freeze (die 277.776 x
+232.200 um, 64,500 um2), set in the floorplan settings, where it was derived
+from each synthesis before. The floorplan check fails a core off those
+figures or a die over the locked 65,000 um2. Run 16's synthesis gives 54.0%
+starting utilization in it.
+
+Register arrays in synthesis
+----------------------------
+
+Yosys's memory passes joined the words of two small register arrays into
+wider ones, as run 14's synthesis log shows::
+
+    Mapping memory \table_key in module \mvm_cluster$rysyn_mvm.u_cluster:
+      created 2 $dff cells and 0 static cells of width 20.
+    Mapping memory \port_select in module \mvm_fetch_intake$rysyn_mvm.u_fetch.u_intake:
+      created 1 $dff cells and 0 static cells of width 8.
+
+The netlist's ``table_key[1][0..4]`` then held the RTL's word 4, so sign-off's
+``rtl`` check paired the wrong registers and lost every cone behind them: the
+cluster's allocation registers, the odd banks' write address and data (all
+528 unmatched macro inputs were on banks 1, 3, 5 and 7), the lanes and the
+carry-save registers after them. Synthesis now maps the arrays word by word
+before ``synth``. On the synthesized netlist the check went from 1022 of
+18,401 register next states and 528 of 1642 macro inputs unmatched to a pass,
+with 14 multiplier bits left to its random cycles. Cells went from 135,371 to
+135,295, with 18,040 scan flip-flops and the flip-flop count of every unit
+unchanged. The RTL's replicated copies are not merged by synthesis, since
+each copy has a clock gate of its own; the 32 flip-flops that synthesis does
+merge are bits equal by arithmetic (bit 0 of a square is bit 0 of its root).
+
+Port buffers
+------------
+
+Run 14's sign-off found 46 AHB ports meeting logic with no buffer. The
+placement stage now runs ``buffer_ports`` with ``scan_en`` released from its
+case analysis (172 input and 170 output buffers in run 16), and the tree stage
+buffers the ports that the chains reach once they are stitched (33).
+
+Scan enables in the shift constraints
+-------------------------------------
+
+``constraints/shift.sdc`` held SE high on cells of exactly
+``SDFHx1_ASAP7_75t_R``, so a scan flip-flop that a repair resized would have
+dropped out of the case analysis without a message. It now selects ``SDF*``,
+and the chain check fails when any SE pin other than a clock gate's is not
+held high by the shift constraints (its selftest reads the old single-cell
+query with every flop named ``SDFHx2``, and sees all 18,040 enables loose).
+
+Shift hold
+----------
+
+The shift stage read -189.9 ps before repair and -167.6 ps after it in run
+13, at its 2% buffer cap, where sign-off read -28.3 ps on ``scan_out`` and
+-71.8 ps on the synchronizers. The stage loaded SS and FF in one session, and
+the four shift groups are generated clocks on their clock gates: with both
+corners loaded, OpenSTA gives a generated clock the slow corner's latency up
+to its gate at the fast corner too, so the stage chased misses that sign-off,
+one corner at a time, does not see. It also left every D input out of the
+repair, which is where sign-off found the synchronizers' misses.
+
+The stage now runs twice, SS then FF, each in a session with one corner, and
+times the D inputs. On run 13's tree it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Hold before
+     - Endpoints repaired
+     - Buffers
+     - Hold after
+   * - SS and FF together (run 13)
+     - -189.9 ps
+     - at the 2% cap
+     - 3,238
+     - -167.6 ps
+   * - SS alone
+     - -75.0 ps
+     - 17
+     - 37
+     - +11.3 ps
+   * - FF alone, after SS
+     - -55.5 ps
+     - 118
+     - 398
+     - +10.0 ps
+
+Clock tree
+----------
+
+Run 13's tree missed both ``vclk`` targets. A table of every clock gate of
+run 13's final database (its sinks, their bounding box, the gate's clock and
+gated arrivals and the mean and latest sink) and the tree's own paths show
+three causes:
+
+- Many gates drive registers spread far wider than a leaf tree should span:
+  the cluster's slot gates 174 sinks over up to 130 x 163 um, the resolve
+  stage gates 185 over 79 x 120 um, the banks' read registers 124 over 78 um
+  of a bank's pin edge. Their leaf trees took 100 to 120 ps below the gate, so
+  the trunk had to reach them early, and every other gate was delayed to
+  match.
+- Run 13's latest sink, ``u_fetch.bank[7].u_bank.read_data[92]``, sat 45 um
+  from its leaf buffer, and the trunk reached its gate through a 72 um wire
+  with 167 ps of slew at SS. The clock pins over the TT slew limit were the
+  same case: ``u_fetch.u_intake.accept_row[0]`` at 50 um from a leaf buffer of
+  the intake control gate (60 sinks over 120 x 54 um), 113.6 ps of slew at SS.
+- The balance at the tree stage works on placement estimates with the M5
+  wire figure. Routing made most gates 25 to 37 ps faster and the bank gates
+  8 to 10 ps slower, which alone spread the tree by up to 45 ps.
+
+Changes, each tried on run 13's stitched database before run 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Gates
+     - Gate clock arrival, SS late
+     - Mean sink arrival, SS late
+   * - Run 13
+     - 304
+     - 215 to 360 ps
+     - 383 to 417 ps before balance
+   * - Gates split at 40 um, leaf clusters of 20 within 30 um, trunk buffers every 60 um
+     - 654
+     - 252 to 301 ps (sampled)
+     - 288 to 404 ps before balance (run 16's first tree)
+   * - As above, trunk clusters of 16 within 50 um and buffers every 40 um
+     - 654
+     - 264 to 301 ps (sampled)
+     - 297 to 372 ps (sampled)
+   * - Gates split to 24 sinks and driving them directly, BUFx24 trunk root
+     - 1037
+     - 307 to 347 ps (sampled)
+     - 343 to 388 ps (sampled)
+
+Splitting removed the wide leaf trees, but the trunk's own delay, about 300
+ps at SS from the port to the gates through five buffer levels (the port
+buffer, a 121 um wire to the tree's root at the die centre, two levels of
+the tree and a cluster buffer), now sets the insertion. Run 16 uses the last
+row. In run 16's placement the ``hclk`` registers moved from the south edge
+to the middle of the die, and the first tree gave their gates mean arrivals
+of 333 to 360 ps, against 196 to 225 ps in run 13: the clock mux's AO22
+drove the 121 um wire to the tree's root with 282 ps of slew. The ``hclk``
+trunk is now built apart, from a BUFx24 after the mux.
+
+The tree stage of run 16 logged::
+
+    vclk: 734 gate copies added
+    vclk: 1038 gates sized to ICGx5_ASAP7_75t_L
+    balance vclk round 3: mean arrivals 374.0 to 402.2 ps, 137 delay buffers
+    balance hclk round 3: mean arrivals 296.3 to 319.1 ps, 1 delay buffers
+
+The ``vclk`` balance lands where run 13's did (381.6 to 406.0 ps), so the
+insertion target is not expected to be met by this tree. The own clock tree
+check on the tree stage's database, with the platform's clock wire figure
+and no extraction, read a ``vclk`` skew of 76.6 ps (run 13's final: 103.0
+ps) and an insertion of 479.6 ps; that insertion is not comparable with the
+final check's, which reads the extracted wires. A trunk planned by hand
+(repeaters on M6 and M7 from the clock pin, taps beside the gates) is the
+next attempt.
+
+Run 16 through global routing
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS
+     - Hold WNS
+     - Note
+   * - Placement (run 13)
+     - -44.2 ps / -0.573 ns
+     - -69.6 ps
+     - 135,371 cells
+   * - Placement (run 16)
+     - -159.4 ps / -3.748 ns
+     - -6.4 ps
+     - 135,295 cells, 342 port buffers
+   * - Tree, repaired
+     - +2.0 ps / 0
+     - +9.2 ps
+     - 157,667 instances (run 13: 161,851)
+   * - Shift at SS, then FF
+     - +23.3 ps (``scan_en`` paths)
+     - +14.0 ps at SS, +10.0 ps at FF
+     - one corner a session
+   * - Global routing, before repair
+     - -60.8 ps / -1.863 ns
+     - -3.8 ps
+     - no overflow, 22.81% of the resources
+
+The placed miss is the synchronized ``vclk`` reset, which the placement's
+electrical repair strung through BUFx2 fanout buffers of 24 loads each
+(178 ps a stage at SS); the timing repair after the tree sizes them and
+meets setup. The placed bound of the trial netlist (-56 ps) is therefore
+missed by run 16's placement, though not by any later stage.
+
+Global routing's slew repair with its 25% margin found 1420 violations,
+resized 709 cells and added 1692 buffers on 829 nets; the hold repair with
+its 20 ps margin found 6113 endpoints within the margin.
+
+Detailed routing memory
+-----------------------
+
+Run 13's detailed routing peaked at 47.8 GB with twelve threads. Run 13's
+routing, started again with four threads, held 29.4 GB at 20% of its first
+pass, against 31.0 GB at the same point with twelve: the memory follows the
+design, not the thread count, so the router keeps twelve threads and the
+machine needs a swap file of at least 16 GB beside its 47 GB.

@@ -8,19 +8,25 @@ each with its covered area and its mean vector scaled to the output grid. It
 is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 64x256 queue macros, configured over AHB-Lite at 400 MHz.
 
-![Routed layout, run 15: M2 to M7 and the grid on M8 and M9](runs/run15_routed.png)
+![Signal routing of run 15 on M2 to M7 by layer, power grid left out, macros grey](runs/run15_signal_routing.png)
 
-The design is **not signed off**. The RTL is frozen at commit c8a66d9.
-Run 13, a clean checkout of commit d4cd511 built with
-`make signoff`, took it through every stage to GDS, the full sign-off and
-the own checks. The sign-off's verdict was SIGNOFF FAIL. Two of its faults
-came from the flow's ECO stage and are mended: run 14 (commit ad412b7, run
-13's stages up to detailed routing, the ECO stage of 0cead7d) has no open
-net, and commit 55a5f4c keeps the router's patch wires, whose loss caused
-the DRC, routing and missing-shape failures (run 15, partial sign-off).
-Functional timing is met at SS, TT and FF in `func` and `capture`; shift
-hold, slew, clock slew and the clock tree targets are not. The figures and
-what is open are below.
+The design is **not signed off**. The RTL is frozen at commit c8a66d9. The
+last full sign-off is run 14's (commit ad412b7, SIGNOFF FAIL), and the last
+routed database is run 15's (commit 55a5f4c on run 13's routing, from a
+clean checkout of d4cd511), on which drc, lvs, parasitics and routing pass.
+Functional timing is met there at SS, TT and FF in `func` and `capture`;
+shift hold, slew, clock slew, the clock tree targets and the RTL comparison
+are not. Commits 1c3e472 to 6efae17 change the flow against each of those
+causes (fixed outline, port buffers, shift hold one corner a session, gates
+split at their registers, slew margin at global routing, ECO margins, and
+the synthesis of register arrays); run 16, a development run of them,
+reached global routing, and no routed run or sign-off has judged them yet.
+Run 16's figures are in [runs/run16_closure.rst](runs/run16_closure.rst).
+
+Pictures of run 15's final database: [units](runs/run15_units.png) (registers
+by unit), [clock tree](runs/run15_clock_tree.png) (routed clock nets, trunks
+red, gated trees blue, clock gates black), drawn by `scripts/unit_map.py` and
+`scripts/def_picture.py` from its DEF.
 
 ## Targets and results
 
@@ -36,13 +42,15 @@ an estimate.
 |---|---|---|---|
 | Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | bench, CI clone of d4cd511 |
 | Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 |
-| Bench | every run passes, at most twelve runs under 40 s | 12 runs, the bench check 16 of 16 items | CI clone of d4cd511 |
+| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items, 39.0 s together with coverage and mutants running beside them (42 s in run 13's sign-off before the shorter stimulus) | bench sign-off at 44f0c61, three threads |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | CI clone of d4cd511 |
-| Mutants | every mutant caught, or a better test | 29 of 30 on the frozen RTL; the survivor is listed below | CI clone of d4cd511 |
-| Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,371 with 18,040 scan flip-flops, `LANES` 4 | run 13, d4cd511 |
-| Outline | 54% starting utilization, 1.2:1 | core 273.46 x 227.88 um (1.200:1), 54.0% of the free core at synthesis, 57.0% placed | run 13, d4cd511 |
-| Setup at SS, func, placed | WNS no worse than -56 ps | -44.2 ps, TNS -0.573 ns, hold -69.6 ps before repair | runs 10, 12 and 13, RTL c8a66d9 |
-| Setup and hold at SS, func, after tree and repair | met | setup +2.5 ps, hold +8.6 ps | run 13, d4cd511 |
+| Mutants | every mutant caught, or a better test | 30 of 30 and 20 of 20 control mutants; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | bench sign-off at 44f0c61; CI clone of ca3bc65 |
+| Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,295 with 18,040 scan flip-flops, `LANES` 4 (135,371 before the register arrays were mapped word by word) | run 16, 6efae17 |
+| Outline | die at most 65,000 um2; 54% starting utilization, 1.2:1 | fixed core 273.456 x 227.880 um, die 277.776 x 232.200 um (64,500 um2); 54.0% at synthesis, 57.2% placed | run 16, 6efae17; CI clone of ca3bc65 |
+| Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | run 16: -159.4 ps, TNS -3.748 ns, on the synchronized reset's fanout buffers, met after the tree; runs 10, 12 and 13: -44.2 ps | run 16, 6efae17 |
+| Setup and hold at SS, func, after tree and repair | met | run 16: setup +2.0 ps, hold +9.2 ps, 157,667 instances; run 13: +2.5 and +8.6 ps | run 16, 6efae17 |
+| Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | run 16: 1038 gates after 734 splits; `vclk` gates balanced to mean sink arrivals of 374.0 to 402.2 ps at SS late on placement parasitics (run 13: 381.6 to 406.0 ps), `hclk` 296.3 to 319.1 ps | run 16, 6efae17 |
+| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` check passes on the synthesized netlist of a033f0e, 14 multiplier points on random cycles (it failed on run 14's final netlist) | a033f0e, synthesized netlist only |
 | Setup and hold at SS, func, global routing and repair | met, no overflow | setup +4.4 ps, hold +7.9 ps; 0 overflow, 23.29% of the resources on M2 to M7 | run 13, d4cd511 |
 | Setup and hold at SS, func, routed | met | -10.9 ps setup (6 endpoints) and -10.7 ps hold at FF (4) on extracted parasitics before the ECO stage; +21.6 and +0.3 ps after its 11 threshold swaps | run 14, 0cead7d on run 13's routing |
 | Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +21.6 / +26.6 ps, TT +182.4 / +12.6 ps, FF +271.0 / +0.3 ps; `shift`: SS +96.0 / -61.2 ps, TT +355.9 / -69.2 ps, FF +478.9 / -71.8 ps | run 14 sign-off, ad412b7 |
@@ -51,7 +59,7 @@ an estimate.
 | Static IR drop, functional | 2.4% at the peak workload | 0.68% VDD, 0.56% VSS, sign-off with ideal supplies on the 22 M9 pin shapes of each rail | run 13 sign-off, d4cd511 |
 | Slew and capacitance | 320 ps at SS, 60 ps on clock pins at TT | 218 pins over at SS, worst 391.3 ps; 29 of 18,050 clock pins over at TT, worst 108.7 ps | run 14 sign-off, ad412b7 |
 | Shift: `scan_en` to the shift gates | 1 ns, the sign-off's limit on a path delay | -667.5 ps before the stage's setup repair, +127.2 ps after (own report, placement parasitics) | run 13, d4cd511 |
-| Shift hold | met | the stage's own report: -189.9 ps before its hold repair, -167.6 ps after it, at its 2% cap (RSZ-0060); sign-off: -71.8 ps at FF on 11 synchronizer D inputs, `scan_out` output hold -28.3 ps | run 13, d4cd511; run 14 sign-off, ad412b7 |
+| Shift hold | met | run 16's shift stage, one corner a session: SS -30.7 ps before its repair, +14.0 ps after; FF -11.7 ps before, +10.0 ps after (placement parasitics). Run 13's stage, both corners in one session: -167.6 ps at its 2% cap. Sign-off, run 14: -71.8 ps at FF on 11 synchronizer D inputs, `scan_out` output hold -28.3 ps | run 16, 6efae17; run 14 sign-off, ad412b7 |
 | Clock insertion and skew | at most 350 ps, within 80 ps, at SS and FF | the flow's report after the tree: `vclk` 409.5 ps at the latest register against 205.5 ps at a clock gate's input, 229.0 ps of setup skew with the uncertainty; `hclk` 159.5 ps the same way. The own check on the final database is further down | run 13, d4cd511 |
 | Scan chains | 16, within 5%, four a group | 16 of 1124 to 1132 flip-flops (0.7% apart), the 559 `hclk` flip-flops last in their chains, 60,357 um of stitched wire | run 13, d4cd511 |
 | SLVT share | at most 25% of cells | 0 of 160,221 cells after placement | run 13, d4cd511 |
@@ -61,7 +69,7 @@ an estimate.
 | Static IR drop in shift, own check | at most 3% per rail | worst 1.192%, group 3 on VSS (groups 0.87% to 1.19%), random scan data at half toggle over 2.5 ns windows | run 13, d4cd511 |
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 13, d4cd511 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 13, d4cd511 |
-| CI | under 180 minutes, aim 20 | 26 min 1 s, exit 0, on a clean clone with an empty home folder (25 min 13 s at d4cd511) | commit 0dc567d |
+| CI | under 180 minutes, aim 20 | 23 min 23 s, exit 0, on a clean clone with an empty home folder | commit ca3bc65 |
 
 ## Sign-off
 
@@ -89,46 +97,54 @@ ran in run 13's `make signoff` on its final files.
 ## Open items
 
 Closed: the specification, interface and review table; the reference model
-and the self-checking testbench with 100% line and branch coverage; the size
-(135,371 cells, under the sign-off bar, the planned size corrected in the
-specification); the placed timing bound (-44.2 ps against -56 ps); the
-constraints of the three modes, which the early sign-off on the stitched
-database passes in every mode (sdc 33 of 33 items); scan stitching into
-sixteen chains 0.7% apart, with the chain check, the flush simulation and the
-scan definition; RTL freeze at c8a66d9.
+and the self-checking testbench with 100% line and branch coverage and every
+mutant caught; the size (135,295 cells, under the sign-off bar, the planned
+size corrected in the specification); the fixed outline under the locked die
+area; the constraints of the three modes, which the early sign-off on the
+stitched database passes in every mode (sdc 33 of 33 items); scan stitching
+into sixteen chains 0.7% apart, with the chain check, the flush simulation
+and the scan definition; RTL freeze at c8a66d9; the hand-off views of run
+15's database with their read-back checks.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- Shift hold: 11 D inputs of crossing synchronizers' first stages, fed from
-  `hclk` flip-flops, miss by up to 71.8 ps at FF, since the shift hold stage
-  leaves every D input out (the scan input is selected in shift, but the
-  kit's Liberty has an unconditional hold arc on D, which sign-off times);
-  and 39 of 186 `scan_out` output checks miss by up to 28.3 ps at FF, launched
-  by the `hclk` flip-flops that end the chains, whose tree is about 110 ps
-  earlier than `vclk`'s. The shift stage's own report reads -167.6 ps at its
-  2% buffer cap, worst at `scan_out[0]`; why it reads so much worse than
-  sign-off on those ports is not yet found.
-- Slew: 218 pins over 320 ps at SS on long wires into the fetch banks' read
-  registers, and 29 clock pins over 60 ps at TT; the ECO stage changes
-  threshold flavours only, and the last repair that may add buffers is at
-  global routing. 46 AHB ports meet logic without a buffer.
-- Clock tree: `vclk` insertion 396.1 ps at SS against 350 ps, skew 103.0 ps
-  at SS and 85.8 ps at FF against 80 ps (own check, final database).
-- The whole sign-off on run 15: drc, lvs, parasitics and routing, which
-  failed in run 14 because the ECO stage lost the router's patch wires, pass
-  on run 15 (commit 55a5f4c); its other checks have not run on it.
-- RTL against the final netlist: 1022 of 18,401 register next states and
-  528 of 1642 macro inputs not matched, with 119 and 39 registers without a
-  partner, while equiv, gatesim (24 of 24) and the scan flush pass; the
-  cause, synthesis merging or splitting replicated registers or a real
-  difference, is not separated.
-- Record: `runs/signoff.csv` holds run 5's figures, since no full sign-off
-  with `--record` has run since; the record check fails against it.
-- Mutants: 29 of 30 are caught; the survivor inverts the clock of one
-  issue-slot shift gate in `u_fetch.u_issue.queue_bank[0]`, and no test that
-  kills it has been written.
-- Bench time: the twelve runs took 42 s together in sign-off, with other
-  checks beside them, against 40 s.
+- Shift hold (run 14's sign-off: -71.8 ps at FF on synchronizer D inputs,
+  `scan_out` -28.3 ps). The shift stage read -167.6 ps where sign-off read
+  -28.3 ps because it loaded both corners, so that the shift groups'
+  generated clocks took the slow latency at the fast corner; it now runs one
+  corner a session and times the D inputs. Not yet judged on a routed run.
+- Slew (218 pins over 320 ps at SS) and port buffers (46 AHB ports): every
+  port now has a buffer and global routing repairs slew with 25% margin. Not
+  yet routed; no scripted repair after detailed routing exists yet beyond
+  the ECO stage's threshold swaps.
+- Clock tree: run 13's final `vclk` insertion 396.1 ps and skew 103.0 ps at
+  SS against 350 and 80 ps, 29 clock pins over 60 ps at TT. Gates are now
+  split at their registers, which removes the wide leaf trees and the far
+  sinks, but the trunk's own delay, about 300 ps at SS, keeps the balance
+  where run 13's was (three attempts in the run 16 record). A trunk planned
+  by hand is the next attempt.
+- RTL against the final netlist: the cause (synthesis joining the words of
+  two register arrays) is mended and the check passes on the synthesized
+  netlist; a final netlist with it has not been judged.
+- Hold margin at global routing: 20 ps left 6113 endpoints to repair on
+  global-route parasitics, each buffer rerouted incrementally, and the stage
+  had not finished after 50 minutes; it is back at 10 ps.
+- Record and rebuilt: `runs/signoff.csv` holds run 5's figures and `views/`
+  run 15's views; both are refreshed by the release run.
+- Hand-off: the func timing models' `vclk` insertion (267.9 to 388.7 ps at
+  SS) lies outside the neighbours' window of 270 to 350 ps, the clock tree
+  item above.
+- The bench kills the last mutant (an inverted clock at the shift gate of
+  slot 3 of `u_fetch.u_issue.queue_bank[0]`) by pulsing `scan_en` inside
+  single `vclk` cycles during functional traffic, which the interface's
+  shift protocol does not allow; under that protocol the mutant's half-cycle
+  early write is not visible. The test rests on the clock gate's documented
+  property that an enable takes effect at the next rising edge, and a
+  zero-delay simulation cannot show the clock mux free of glitches when it
+  switches with both clocks high.
+- Detailed routing peaks at about 48 GB whatever its thread count (29.4 GB
+  at 20% of its first pass with four threads, 31.0 GB with twelve), so a
+  machine of 47 GB needs a swap file of at least 16 GB for `make signoff`.
 - The macros have typical timing views only, so every figure through them is
   an estimate; both macros are black boxes in the GDS, judged by their LEF pins.
 
@@ -141,19 +157,22 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit 0dc567d ran `.ci/run` in 26 min 1 s (1561 s), exit 0, with
-SIGNOFF PARTIAL in each sign-off step, which judges only the checks named.
+of commit ca3bc65 ran `.ci/run` in 23 min 23 s, exit 0, with SIGNOFF
+PARTIAL in each sign-off step, which judges only the checks named.
 
 `make signoff` builds every stage to the GDS (`scan`, `cts` with its shift
 hold stage, `groute`, `route`, `eco`, `final`, `gds`), runs
 `signoff run signoff/rysyn_mvm.toml` and then the own checks on the final
 files (run 13 took about five hours at 12 threads: detailed routing 2 hours
 at a 49 GB peak, the sign-off run about an hour, its routing check 63
-minutes of that); `make handoff` writes the GDS, LEF, Liberty at SS and FF (one corner
-a session), netlist, SPEF and the three SDCs. The own checks are
+minutes of that). `make handoff` writes the GDS, the LEF abstract, Liberty
+models of `func` and `shift` at SS and FF (one corner a session), the netlist
+with supplies, SPEF and the three SDCs and the scan definition, and reads
+each back with another tool; `make signoff` builds them before sign-off,
+whose rebuilt check compares them with `views/`. The own checks are
 `check-reset`, `check-clock-tree`, `check-utilization`, `check-slvt`,
-`check-shift-ir` and `scan-flush`, each with a `-selftest` target that feeds
-it a bad input and must see it fail.
+`check-shift-ir`, `scan-flush` and `handoff-checks`, each with a `-selftest`
+target that feeds it a bad input and must see it fail.
 
 The tools are the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA,
@@ -175,5 +194,6 @@ repeats exactly only at the same count.
 | `scripts/` | own checks, GDS stream and pictures |
 | `tests/` | inputs of the self-tests and the chain flush testbench |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
+| `views/` | hand-off views that sign-off compares with the ones just built: LEF, Liberty models, scan definition |
 | `runs/` | run table and run records |
