@@ -4,8 +4,10 @@ Run 16: closure changes on the frozen RTL
 Run 16 takes the frozen RTL through the flow with the changes below, each
 made against a cause found in run 13's database or run 14's sign-off. It ran
 in a build folder of its own from synthesis on, at eight threads up to scan
-stitching and ten from the clock tree on, so it is a development run and not
-the clean-checkout ``make signoff`` that closure needs.
+stitching, ten for the tree and twelve for global routing, so it is a
+development run and not the clean-checkout ``make signoff`` that closure
+needs. Its stages up to the tree match commit 6efae17, and its global
+routing commit 9f21ddf.
 
 Outline
 -------
@@ -144,13 +146,27 @@ Changes, each tried on run 13's stitched database before run 16:
    * - Gates split to 24 sinks and driving them directly, BUFx24 trunk root
      - 1037
      - 307 to 347 ps (sampled)
-     - 343 to 388 ps (sampled)
+     - 343 to 388 ps (sampled), 313.4 to 397.6 ps before balance in run 16
+   * - As above, the trunk's clustering and repeaters left to the tree builder
+     - 1037
+     - not sampled
+     - 282.9 to 397.3 ps before balance
+   * - As above, a trunk planned by hand: a BUFx24 spine north from the clock
+       pin with a node every 92 um, BUFx24 ribs east and west every 92 um, a
+       BUFx24 for each 46 um tile and a BUFx16f for every 10 gates in it
+     - 1037
+     - 395.6 ps at the north banks' macro gates
+     - 222.1 to 456.6 ps before balance, 431.2 to 456.6 ps after
 
 Splitting removed the wide leaf trees, but the trunk's own delay, about 300
 ps at SS from the port to the gates through five buffer levels (the port
 buffer, a 121 um wire to the tree's root at the die centre, two levels of
 the tree and a cluster buffer), now sets the insertion. Run 16 uses the last
-row. In run 16's placement the ``hclk`` registers moved from the south edge
+row. Neither the tree builder's settings nor the planned trunk moved the
+latest gate: the far corner lies about 370 um of wire from the clock pin at
+the south edge, and every planned stage of 92 um took more at SS on the
+placement estimate than the tree builder's shorter ones. In run 16's
+placement the ``hclk`` registers moved from the south edge
 to the middle of the die, and the first tree gave their gates mean arrivals
 of 333 to 360 ps, against 196 to 225 ps in run 13: the clock mux's AO22
 drove the 121 um wire to the tree's root with 282 ps of slew. The ``hclk``
@@ -168,9 +184,11 @@ insertion target is not expected to be met by this tree. The own clock tree
 check on the tree stage's database, with the platform's clock wire figure
 and no extraction, read a ``vclk`` skew of 76.6 ps (run 13's final: 103.0
 ps) and an insertion of 479.6 ps; that insertion is not comparable with the
-final check's, which reads the extracted wires. A trunk planned by hand
-(repeaters on M6 and M7 from the clock pin, taps beside the gates) is the
-next attempt.
+final check's, which reads the extracted wires. The split gates, the tree builder's trunk
+settings and the planned trunk are three different attempts, and the item
+stays open with run 13's final figures as its best measured ones. What limits
+it is the trunk's delay from a clock pin on the south edge to the far corner
+of the die.
 
 Run 16 through global routing
 -----------------------------
@@ -202,6 +220,10 @@ Run 16 through global routing
      - -60.8 ps / -1.863 ns
      - -3.8 ps
      - no overflow, 22.81% of the resources
+   * - Global routing, repaired
+     - +11.1 ps / 0
+     - +10.0 ps
+     - 159,938 instances (run 13: 166,287)
 
 The placed miss is the synchronized ``vclk`` reset, which the placement's
 electrical repair strung through BUFx2 fanout buffers of 24 loads each
@@ -210,8 +232,18 @@ meets setup. The placed bound of the trial netlist (-56 ps) is therefore
 missed by run 16's placement, though not by any later stage.
 
 Global routing's slew repair with its 25% margin found 1420 violations,
-resized 709 cells and added 1692 buffers on 829 nets; the hold repair with
-its 20 ps margin found 6113 endpoints within the margin.
+resized 709 cells and added 1692 buffers on 829 nets. The first global
+routing repaired hold with a 20 ps margin; it found 6113 endpoints within
+the margin, and each hold buffer rerouted its nets incrementally, so the
+stage had not finished after 50 minutes and was stopped. With 10 ps, as in
+run 13, the repair found 427 endpoints and added 384 buffers, and setup met
+with its 10 ps margin. The whole stage took 1882 s at twelve threads, with
+a 6.7 GB peak. Slew after the repair was not measured at this stage.
+
+Not run on run 16: detailed routing was started at twelve threads but had
+not ended when this record was written, so the ECO stage, the final stage,
+the sign-off and the own checks on a final database have not run with these
+changes.
 
 Detailed routing memory
 -----------------------

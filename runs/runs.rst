@@ -263,3 +263,12 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - not run
      - 1.24 m of global routes
+   * - 16
+     - 9f21ddf (RTL c8a66d9)
+     - global routing, repaired
+     - 11.1
+     - 0.0
+     - 10.0
+     - 0
+     - not run
+     - 159,938 instances

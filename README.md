@@ -20,7 +20,8 @@ are not. Commits 1c3e472 to 6efae17 change the flow against each of those
 causes (fixed outline, port buffers, shift hold one corner a session, gates
 split at their registers, slew margin at global routing, ECO margins, and
 the synthesis of register arrays); run 16, a development run of them,
-reached global routing, and no routed run or sign-off has judged them yet.
+reached global routing with setup and hold met, and no routed run or
+sign-off has judged them yet.
 Run 16's figures are in [runs/run16_closure.rst](runs/run16_closure.rst).
 
 Pictures of run 15's final database: [units](runs/run15_units.png) (registers
@@ -51,7 +52,7 @@ an estimate.
 | Setup and hold at SS, func, after tree and repair | met | run 16: setup +2.0 ps, hold +9.2 ps, 157,667 instances; run 13: +2.5 and +8.6 ps | run 16, 6efae17 |
 | Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | run 16: 1038 gates after 734 splits; `vclk` gates balanced to mean sink arrivals of 374.0 to 402.2 ps at SS late on placement parasitics (run 13: 381.6 to 406.0 ps), `hclk` 296.3 to 319.1 ps | run 16, 6efae17 |
 | RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` check passes on the synthesized netlist of a033f0e, 14 multiplier points on random cycles (it failed on run 14's final netlist) | a033f0e, synthesized netlist only |
-| Setup and hold at SS, func, global routing and repair | met, no overflow | setup +4.4 ps, hold +7.9 ps; 0 overflow, 23.29% of the resources on M2 to M7 | run 13, d4cd511 |
+| Setup and hold at SS, func, global routing and repair | met, no overflow | run 16: setup +11.1 ps, hold +10.0 ps with 10 ps margins, no overflow, 22.81% of the resources; run 13: +4.4 and +7.9 ps | run 16, 9f21ddf |
 | Setup and hold at SS, func, routed | met | -10.9 ps setup (6 endpoints) and -10.7 ps hold at FF (4) on extracted parasitics before the ECO stage; +21.6 and +0.3 ps after its 11 threshold swaps | run 14, 0cead7d on run 13's routing |
 | Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +21.6 / +26.6 ps, TT +182.4 / +12.6 ps, FF +271.0 / +0.3 ps; `shift`: SS +96.0 / -61.2 ps, TT +355.9 / -69.2 ps, FF +478.9 / -71.8 ps | run 14 sign-off, ad412b7 |
 | Detailed routing | no violation | 0 after the router's last pass, 1.0 m of wire, 7198 s at 12 threads, 49.0 GB peak | run 13, d4cd511 |
@@ -121,8 +122,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   SS against 350 and 80 ps, 29 clock pins over 60 ps at TT. Gates are now
   split at their registers, which removes the wide leaf trees and the far
   sinks, but the trunk's own delay, about 300 ps at SS, keeps the balance
-  where run 13's was (three attempts in the run 16 record). A trunk planned
-  by hand is the next attempt.
+  where run 13's was. A trunk planned by hand (spine and ribs of BUFx24 from
+  the clock pin) did worse, 456.6 ps against 402.2 ps at the latest gate.
+  After these three attempts the item stays open; what limits it is the
+  trunk's delay from the clock pin on the south edge to the far corner.
 - RTL against the final netlist: the cause (synthesis joining the words of
   two register arrays) is mended and the check passes on the synthesized
   netlist; a final netlist with it has not been judged.
