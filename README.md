@@ -16,7 +16,7 @@ routed database is run 15's (commit 55a5f4c on run 13's routing, from a
 clean checkout of d4cd511), on which drc, lvs, parasitics and routing pass.
 Functional timing is met there at SS, TT and FF in `func` and `capture`;
 shift hold, slew, clock slew, the clock tree targets and the RTL comparison
-are not. Commits 1c3e472 to 6efae17 change the flow against each of those
+are not. Commits 1c3e472 to 9f21ddf change the flow against each of those
 causes (fixed outline, port buffers, shift hold one corner a session, gates
 split at their registers, slew margin at global routing, ECO margins, and
 the synthesis of register arrays); run 16, a development run of them,
@@ -33,8 +33,11 @@ red, gated trees blue, clock gates black), drawn by `scripts/unit_map.py` and
 
 Run 13 is a clean checkout of commit d4cd511 (RTL c8a66d9) built with
 `make signoff THREADS=12`; its record is
-[runs/run12_full_signoff.rst](runs/run12_full_signoff.rst), and every run is
-in [runs/runs.rst](runs/runs.rst). Timing figures at placement and after the
+[runs/run12_full_signoff.rst](runs/run12_full_signoff.rst). Run 16 is a
+development run of the closure changes through global routing, recorded in
+[runs/run16_closure.rst](runs/run16_closure.rst). Every run is in
+[runs/runs.rst](runs/runs.rst). Where a row names both, run 16's figure is
+the newer. Timing figures at placement and after the
 tree use placement parasitics, at global routing the global router's. The
 macros have typical views only, so every timing figure that involves them is
 an estimate.
