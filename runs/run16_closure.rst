@@ -240,6 +240,15 @@ run 13, the repair found 427 endpoints and added 384 buffers, and setup met
 with its 10 ps margin. The whole stage took 1882 s at twelve threads, with
 a 6.7 GB peak. Slew after the repair was not measured at this stage.
 
+Sign-off's logic checks on run 16's global-routed database
+(``signoff run --only rtl,equiv,structure,crossings``, from a copy of the
+project's configuration whose files name that database and its synthesized
+netlist) pass: ``rtl`` 7 of 7 items, with 14 of 56,504 compare points (the
+configuration multiplier's product) on 20,000 random cycles; ``equiv`` 6 of
+6; ``structure`` 7 of 7; ``crossings`` 9 of 9. So the split clock gates, the
+port buffers and the register arrays mapped word by word keep the netlist
+equal to the RTL.
+
 Not run on run 16: detailed routing was started at twelve threads but had
 not ended when this record was written, so the ECO stage, the final stage,
 the sign-off and the own checks on a final database have not run with these

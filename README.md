@@ -54,7 +54,7 @@ an estimate.
 | Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | run 16: -159.4 ps, TNS -3.748 ns, on the synchronized reset's fanout buffers, met after the tree; runs 10, 12 and 13: -44.2 ps | run 16, 6efae17 |
 | Setup and hold at SS, func, after tree and repair | met | run 16: setup +2.0 ps, hold +9.2 ps, 157,667 instances; run 13: +2.5 and +8.6 ps | run 16, 6efae17 |
 | Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | run 16: 1038 gates after 734 splits; `vclk` gates balanced to mean sink arrivals of 374.0 to 402.2 ps at SS late on placement parasitics (run 13: 381.6 to 406.0 ps), `hclk` 296.3 to 319.1 ps | run 16, 6efae17 |
-| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` check passes on the synthesized netlist of a033f0e, 14 multiplier points on random cycles (it failed on run 14's final netlist) | a033f0e, synthesized netlist only |
+| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` (7 of 7, 14 of 56,504 points on random cycles), `equiv`, `structure` and `crossings` pass on run 16's global-routed database; `rtl` failed on run 14's final netlist | run 16, 9f21ddf, global routing |
 | Setup and hold at SS, func, global routing and repair | met, no overflow | run 16: setup +11.1 ps, hold +10.0 ps with 10 ps margins, no overflow, 22.81% of the resources; run 13: +4.4 and +7.9 ps | run 16, 9f21ddf |
 | Setup and hold at SS, func, routed | met | -10.9 ps setup (6 endpoints) and -10.7 ps hold at FF (4) on extracted parasitics before the ECO stage; +21.6 and +0.3 ps after its 11 threshold swaps | run 14, 0cead7d on run 13's routing |
 | Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +21.6 / +26.6 ps, TT +182.4 / +12.6 ps, FF +271.0 / +0.3 ps; `shift`: SS +96.0 / -61.2 ps, TT +355.9 / -69.2 ps, FF +478.9 / -71.8 ps | run 14 sign-off, ad412b7 |
@@ -130,8 +130,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   After these three attempts the item stays open; what limits it is the
   trunk's delay from the clock pin on the south edge to the far corner.
 - RTL against the final netlist: the cause (synthesis joining the words of
-  two register arrays) is mended and the check passes on the synthesized
-  netlist; a final netlist with it has not been judged.
+  two register arrays) is mended, and `rtl`, `equiv`, `structure` and
+  `crossings` pass on run 16's global-routed database; a final netlist has
+  not been judged.
 - Hold margin at global routing: 20 ps left 6113 endpoints to repair on
   global-route parasitics, each buffer rerouted incrementally, and the stage
   had not finished after 50 minutes; it is back at 10 ps.
