@@ -249,6 +249,13 @@ configuration multiplier's product) on 20,000 random cycles; ``equiv`` 6 of
 port buffers and the register arrays mapped word by word keep the netlist
 equal to the RTL.
 
+The own checks that read a netlist pass on run 16's global-routed netlist
+(written from its database by ``tests/scan/write_netlist.tcl``): the chain
+flush (16 chains of 1124 to 1132 flip-flops, 3412 shifts, 36,568 bits
+compared, no macro clock edge with ``scan_en`` high, so the split gates keep
+their shift groups) and the four-state reset (561 ``vclk`` and 253 ``hclk``
+samples of every control output, none unknown).
+
 Not run on run 16: detailed routing was started at twelve threads but had
 not ended when this record was written, so the ECO stage, the final stage,
 the sign-off and the own checks on a final database have not run with these

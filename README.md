@@ -73,6 +73,7 @@ an estimate.
 | Static IR drop in shift, own check | at most 3% per rail | worst 1.192%, group 3 on VSS (groups 0.87% to 1.19%), random scan data at half toggle over 2.5 ns windows | run 13, d4cd511 |
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 13, d4cd511 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 13, d4cd511 |
+| Scan flush and four-state reset on run 16's netlist | as above | both pass on the netlist of run 16's global-routed database: 16 chains, 3412 shifts, 0 macro clock edges with `scan_en` high; 561 and 253 samples, none unknown | run 16, 9f21ddf, global routing |
 | CI | under 180 minutes, aim 20 | 23 min 23 s, exit 0, on a clean clone with an empty home folder | commit ca3bc65 |
 
 ## Sign-off
