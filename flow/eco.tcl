@@ -115,8 +115,22 @@ for {set round 0} {$round < 5 && [setup_wns] < $eco_setup_margin_ps} {incr round
 }
 puts $summary "setup swaps $setup_swaps"
 
-# hold at FF by the opposite swap: an LVT cell on a path within the hold
-# margin becomes RVT, and goes back when that costs setup
+# hold at FF by the opposite swap: an LVT cell on the data part of a path
+# within the hold margin becomes RVT, and goes back when that costs setup or
+# hold; the clock tree's cells are left alone, since the paths start at the
+# clock port and a slower clock buffer moves every register below it (run
+# 16's first ECO swapped 717 cells and made hold worse)
+proc clock_cell {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
 set hold_swaps 0
 for {set round 0} {$round < 5} {incr round} {
   # the paths are read out before any swap, which makes them stale
@@ -124,7 +138,8 @@ for {set round 0} {$round < 5} {incr round} {
   foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 200 -slack_max $eco_hold_margin_ps] {
     foreach pin [[$path_end path] pins] {
       set cells [get_cells -quiet -of_objects $pin]
-      if {[llength $cells] == 1 && [string match *_L [get_property $cells ref_name]]} {
+      if {[llength $cells] == 1 && [string match *_L [get_property $cells ref_name]]
+          && ![clock_cell [find_eco_inst $block [get_full_name $cells]]]} {
         lappend candidates [get_full_name $cells]
         break
       }
@@ -140,8 +155,9 @@ for {set round 0} {$round < 5} {incr round} {
     }
     set faster [$inst getMaster]
     set setup_before [setup_wns]
+    set hold_before [hold_wns]
     $inst swapMaster $slower
-    if {[setup_wns] < $eco_setup_margin_ps && [setup_wns] < $setup_before} {
+    if {([setup_wns] < $eco_setup_margin_ps && [setup_wns] < $setup_before) || [hold_wns] < $hold_before} {
       $inst swapMaster $faster
     } else {
       incr swapped
