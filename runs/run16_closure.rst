@@ -6,8 +6,8 @@ made against a cause found in run 13's database or run 14's sign-off. It ran
 in a build folder of its own from synthesis on, at eight threads up to scan
 stitching, ten for the tree and twelve for global routing, so it is a
 development run and not the clean-checkout ``make signoff`` that closure
-needs. Its stages up to the tree match commit 6efae17, and its global
-routing commit 9f21ddf.
+needs. Its stages up to the tree match commit 6efae17, its global and
+detailed routing commit 9f21ddf, and its ECO and final stages commit f6ddb13.
 
 Outline
 -------
@@ -256,16 +256,80 @@ compared, no macro clock edge with ``scan_en`` high, so the split gates keep
 their shift groups) and the four-state reset (561 ``vclk`` and 253 ``hclk``
 samples of every control output, none unknown).
 
-Not run on run 16: detailed routing was started at twelve threads but had
-not ended when this record was written, so the ECO stage, the final stage,
-the sign-off and the own checks on a final database have not run with these
-changes.
+Detailed routing and the ECO stage
+----------------------------------
 
-Detailed routing memory
------------------------
+Detailed routing took 3105 s at twelve threads (run 13: 7198 s), with 0
+violations after its fifth pass, 0.999 m of wire and a peak of 48.9 GB
+(47.8 GB by the router's own count). The ECO stage's extraction then read:
 
-Run 13's detailed routing peaked at 47.8 GB with twelve threads. Run 13's
-routing, started again with four threads, held 29.4 GB at 20% of its first
-pass, against 31.0 GB at the same point with twelve: the memory follows the
-design, not the thread count, so the router keeps twelve threads and the
-machine needs a swap file of at least 16 GB beside its 47 GB.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13 routed
+     - Run 16 routed
+     - Run 16 after the ECO stage
+   * - Setup at SS
+     - -10.9 ps, 6 endpoints
+     - -19.6 ps, 2 endpoints
+     - +11.5 ps
+   * - Hold at FF
+     - -10.7 ps, 4 endpoints
+     - -6.2 ps, 24 endpoints
+     - -6.2 ps, 16 endpoints, TNS -45.2 ps
+   * - Slew violations
+     - 218
+     - 9
+     - 9
+
+The first ECO of run 16 swapped 717 cells for hold and made hold worse
+(-8.2 ps on 27 endpoints): its paths start at the clock port, and the first
+LVT cell on them was a clock buffer, whose slower flavour moved every
+register below it. The stage now leaves the clock tree's cells alone and
+takes a swap back when hold falls; it then swapped 3 cells for setup and 137
+for hold. The 16 endpoints left are registers of ``u_config.u_ahb`` behind
+the AHB data inputs (``ahb_hwdata[19]`` to ``rend_col_last[13]``, -6.2 ps),
+port budgets timed against the ``hclk`` tree, which threshold swaps alone
+cannot lengthen enough; a buffer there needs the scripted incremental repair
+that the ECO stage does not have yet. The 9 slew violations are the same
+case.
+
+Final stage and clock tree
+--------------------------
+
+The final stage (fill and decap, extraction read back at SS and FF) reported
+setup +11.5 ps at SS and hold +24.6 ps at SS, with 385,950 instances with
+fill and decap; its worst slew was 341.0 ps at ``wire20638/A`` against 320
+ps. The own clock tree check on the final database with its SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - Run 13
+     - Run 16
+   * - ``vclk`` insertion at SS (350 ps)
+     - 396.1 ps, mean 337.8 ps
+     - 364.3 ps at ``u_fetch.bank[7].u_bank.u_macro/clk``, mean 336.3 ps
+   * - ``vclk`` skew at SS (80 ps)
+     - 103.0 ps
+     - 46.7 ps
+   * - ``vclk`` insertion and skew at FF
+     - 270.7 and 85.8 ps
+     - 238.1 and 39.3 ps
+   * - ``hclk`` insertion and skew at SS
+     - 199.4 and 22.2 ps
+     - 276.9 and 21.0 ps
+   * - Port registers outside their window (SS / FF)
+     - 3 of 707
+     - 25 / 12 of 707
+
+Skew is met at both corners and the insertion misses by 14.3 ps, at a bank
+macro's clock pin, behind its clock buffer. The port registers now span 327.3
+to 353.0 ps at SS against a window of 270 to 350 ps.
+
+Not run on run 16: the sign-off run (``make signoff``), the hand-off views
+and the own checks of utilization, SLVT share and shift IR drop on its final
+database. Run 16's final figures come from a development build, not from a
+clean checkout, and its stages ran at eight, ten and twelve threads.

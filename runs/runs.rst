@@ -272,3 +272,30 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - not run
      - 159,938 instances
+   * - 16
+     - f6ddb13 ECO on 9f21ddf's routing
+     - detailed routing, extracted (hold at FF)
+     - -19.6
+     - -0.029
+     - -6.2
+     - 0
+     - 0 (router)
+     - 159,938 instances
+   * - 16
+     - f6ddb13 ECO on 9f21ddf's routing
+     - ECO, 140 threshold swaps, extracted (hold at FF)
+     - 11.5
+     - 0.0
+     - -6.2
+     - 0
+     - 0 (router)
+     - 159,938 instances
+   * - 16
+     - f6ddb13
+     - final, extracted (hold at SS)
+     - 11.5
+     - 0.0
+     - 24.6
+     - 0
+     - 0 (router)
+     - 385,950 instances with fill and decap

@@ -8,7 +8,7 @@ each with its covered area and its mean vector scaled to the output grid. It
 is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 64x256 queue macros, configured over AHB-Lite at 400 MHz.
 
-![Signal routing of run 15 on M2 to M7 by layer, power grid left out, macros grey](runs/run15_signal_routing.png)
+![Signal routing of run 16 on M2 to M7 by layer, power grid left out, macros grey](runs/run16_signal_routing.png)
 
 The design is **not signed off**. The RTL is frozen at commit c8a66d9. The
 last full sign-off is run 14's (commit ad412b7, SIGNOFF FAIL), and the last
@@ -20,14 +20,17 @@ are not. Commits 1c3e472 to 9f21ddf change the flow against each of those
 causes (fixed outline, port buffers, shift hold one corner a session, gates
 split at their registers, slew margin at global routing, ECO margins, and
 the synthesis of register arrays); run 16, a development run of them,
-reached global routing with setup and hold met, and no routed run or
-sign-off has judged them yet.
+reached the final database: `vclk` skew is met at SS and FF (46.7 and 39.3
+ps), insertion misses by 14.3 ps (364.3 ps at SS), 9 slew violations remain
+where run 13 had 218, and hold at FF misses by 6.2 ps on 16 AHB input paths
+after the ECO stage. No sign-off has judged run 16.
 Run 16's figures are in [runs/run16_closure.rst](runs/run16_closure.rst).
 
-Pictures of run 15's final database: [units](runs/run15_units.png) (registers
-by unit), [clock tree](runs/run15_clock_tree.png) (routed clock nets, trunks
+Pictures of run 16's final database: [units](runs/run16_units.png) (registers
+by unit), [clock tree](runs/run16_clock_tree.png) (routed clock nets, trunks
 red, gated trees blue, clock gates black), drawn by `scripts/unit_map.py` and
-`scripts/def_picture.py` from its DEF.
+`scripts/def_picture.py` from its DEF; run 15's are beside them
+([units](runs/run15_units.png), [clock tree](runs/run15_clock_tree.png)).
 
 ## Targets and results
 
@@ -57,6 +60,9 @@ an estimate.
 | RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` (7 of 7, 14 of 56,504 points on random cycles), `equiv`, `structure` and `crossings` pass on run 16's global-routed database; `rtl` failed on run 14's final netlist | run 16, 9f21ddf, global routing |
 | Setup and hold at SS, func, global routing and repair | met, no overflow | run 16: setup +11.1 ps, hold +10.0 ps with 10 ps margins, no overflow, 22.81% of the resources; run 13: +4.4 and +7.9 ps | run 16, 9f21ddf |
 | Setup and hold at SS, func, routed | met | -10.9 ps setup (6 endpoints) and -10.7 ps hold at FF (4) on extracted parasitics before the ECO stage; +21.6 and +0.3 ps after its 11 threshold swaps | run 14, 0cead7d on run 13's routing |
+| Setup and hold, run 16 routed and after the ECO stage | met | routed: setup -19.6 ps (2 endpoints) at SS, hold -6.2 ps (24) at FF; after 140 threshold swaps: setup +11.5 ps, hold -6.2 ps on 16 endpoints (AHB data inputs into `u_config.u_ahb`); final stage hold at SS +24.6 ps; detailed routing 0 violations in 3105 s at 12 threads, 48.9 GB peak | run 16, 9f21ddf, ECO stage of f6ddb13 |
+| Slew, run 16 | 320 ps at SS | 9 pins over after routing (run 13: 218), worst 341.0 ps at the final stage | run 16 |
+| Clock tree, own check on run 16's final database | at most 350 ps, within 80 ps, at SS and FF | `vclk` at SS 364.3 ps (mean 336.3 ps), skew 46.7 ps; at FF 238.1 and 39.3 ps; `hclk` 276.9 and 21.0 ps at SS; 25 of 707 port registers outside their window at SS, 12 at FF | run 16 |
 | Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +21.6 / +26.6 ps, TT +182.4 / +12.6 ps, FF +271.0 / +0.3 ps; `shift`: SS +96.0 / -61.2 ps, TT +355.9 / -69.2 ps, FF +478.9 / -71.8 ps | run 14 sign-off, ad412b7 |
 | Detailed routing | no violation | 0 after the router's last pass, 1.0 m of wire, 7198 s at 12 threads, 49.0 GB peak | run 13, d4cd511 |
 | DRC, LVS | no class beyond a stock block's | run 14: four rules that stock blocks do not break (49,886 markers on 135 of 672 windows) and 20 shapes on M2 missing from the GDS, with the router's patch wires lost in the ECO stage; run 15, with them kept: drc and lvs pass every item (LVS traces metal to the cells' pins; the kit has no device deck), routing passes 6 of 6 | run 14, ad412b7; run 15, 55a5f4c |
@@ -118,15 +124,21 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   -28.3 ps because it loaded both corners, so that the shift groups'
   generated clocks took the slow latency at the fast corner; it now runs one
   corner a session and times the D inputs. Not yet judged on a routed run.
-- Slew (218 pins over 320 ps at SS) and port buffers (46 AHB ports): every
-  port now has a buffer and global routing repairs slew with 25% margin. Not
-  yet routed; no scripted repair after detailed routing exists yet beyond
-  the ECO stage's threshold swaps.
-- Clock tree: run 13's final `vclk` insertion 396.1 ps and skew 103.0 ps at
-  SS against 350 and 80 ps, 29 clock pins over 60 ps at TT. Gates are now
-  split at their registers, which removes the wide leaf trees and the far
-  sinks, but the trunk's own delay, about 300 ps at SS, keeps the balance
-  where run 13's was. A trunk planned by hand (spine and ribs of BUFx24 from
+- Slew and port buffers: every port now has a buffer and global routing
+  repairs slew with 25% margin; run 16 routed with 9 pins over 320 ps (run
+  13: 218), worst 341.0 ps. No scripted repair after detailed routing exists
+  yet beyond the ECO stage's threshold swaps, which cannot mend these.
+- Functional hold at FF in run 16: -6.2 ps on 16 endpoints after the ECO
+  stage, AHB data inputs into `u_config.u_ahb` registers, whose `hclk` tree
+  came later than in run 13 once placement moved them to the middle of the
+  die. The ECO stage's first version swapped clock buffers for hold and made
+  it worse; it now leaves the tree alone.
+- Clock tree: run 16's final `vclk` insertion is 364.3 ps at SS against
+  350 ps (run 13: 396.1 ps); skew is met, 46.7 ps at SS and 39.3 ps at FF
+  (run 13: 103.0 and 85.8 ps); 25 of 707 port registers lie outside their
+  window at SS. Gates are now split at their registers, which removes the
+  wide leaf trees and the far sinks, but the trunk's own delay, about 300 ps
+  at SS, keeps the tree stage's balance where run 13's was. A trunk planned by hand (spine and ribs of BUFx24 from
   the clock pin) did worse, 456.6 ps against 402.2 ps at the latest gate.
   After these three attempts the item stays open; what limits it is the
   trunk's delay from the clock pin on the south edge to the far corner.
