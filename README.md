@@ -16,7 +16,7 @@ routed database is run 15's (commit 55a5f4c on run 13's routing, from a
 clean checkout of d4cd511), on which drc, lvs, parasitics and routing pass.
 Functional timing is met there at SS, TT and FF in `func` and `capture`;
 shift hold, slew, clock slew, the clock tree targets and the RTL comparison
-are not. Commits 1c3e472 to 9f21ddf change the flow against each of those
+are not. Commits 1c3e472 to f6ddb13 change the flow against each of those
 causes (fixed outline, port buffers, shift hold one corner a session, gates
 split at their registers, slew margin at global routing, ECO margins, and
 the synthesis of register arrays); run 16, a development run of them,
@@ -123,7 +123,7 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   `scan_out` -28.3 ps). The shift stage read -167.6 ps where sign-off read
   -28.3 ps because it loaded both corners, so that the shift groups'
   generated clocks took the slow latency at the fast corner; it now runs one
-  corner a session and times the D inputs. Not yet judged on a routed run.
+  corner a session and times the D inputs. No sign-off has judged it since.
 - Slew and port buffers: every port now has a buffer and global routing
   repairs slew with 25% margin; run 16 routed with 9 pins over 320 ps (run
   13: 218), worst 341.0 ps. No scripted repair after detailed routing exists
@@ -138,8 +138,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   (run 13: 103.0 and 85.8 ps); 25 of 707 port registers lie outside their
   window at SS. Gates are now split at their registers, which removes the
   wide leaf trees and the far sinks, but the trunk's own delay, about 300 ps
-  at SS, keeps the tree stage's balance where run 13's was. A trunk planned by hand (spine and ribs of BUFx24 from
-  the clock pin) did worse, 456.6 ps against 402.2 ps at the latest gate.
+  at SS, keeps the tree stage's balance where run 13's was. A trunk planned
+  by hand (spine and ribs of BUFx24 from the clock pin) did worse, 456.6 ps
+  against 402.2 ps at the latest gate.
   After these three attempts the item stays open; what limits it is the
   trunk's delay from the clock pin on the south edge to the far corner.
 - RTL against the final netlist: the cause (synthesis joining the words of
