@@ -49,7 +49,7 @@ an estimate.
 |---|---|---|---|
 | Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | bench, CI clone of d4cd511 |
 | Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 |
-| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items, 39.0 s together with coverage and mutants running beside them (42 s in run 13's sign-off before the shorter stimulus) | bench sign-off at 44f0c61, three threads |
+| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; 39.0 s together in the bench sign-off with coverage and mutants beside them, 43 s in CI with the flow running beside them (a note, not a failure) | bench sign-off at 44f0c61, three threads; CI clone of 22c2918 |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion | CI clone of d4cd511 |
 | Mutants | every mutant caught, or a better test | 30 of 30 and 20 of 20 control mutants; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | bench sign-off at 44f0c61; CI clone of ca3bc65 |
 | Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,295 with 18,040 scan flip-flops, `LANES` 4 (135,371 before the register arrays were mapped word by word) | run 16, 6efae17 |
@@ -80,7 +80,7 @@ an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 13, d4cd511 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 13, d4cd511 |
 | Scan flush and four-state reset on run 16's netlist | as above | both pass on the netlist of run 16's global-routed database: 16 chains, 3412 shifts, 0 macro clock edges with `scan_en` high; 561 and 253 samples, none unknown | run 16, 9f21ddf, global routing |
-| CI | under 180 minutes, aim 20 | 23 min 23 s, exit 0, on a clean clone with an empty home folder | commit ca3bc65 |
+| CI | under 180 minutes, aim 20 | 28 min 40 s, exit 0, on a clean clone with an empty home folder (23 min 23 s at ca3bc65) | commit 22c2918 |
 
 ## Sign-off
 
@@ -163,6 +163,8 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   property that an enable takes effect at the next rising edge, and a
   zero-delay simulation cannot show the clock mux free of glitches when it
   switches with both clocks high.
+- Bench time: 39.0 s on a quiet machine, 43 s in CI with the flow running
+  beside the bench, against 40 s.
 - Detailed routing peaks at about 48 GB whatever its thread count (29.4 GB
   at 20% of its first pass with four threads, 31.0 GB with twelve), so a
   machine of 47 GB needs a swap file of at least 16 GB for `make signoff`.
@@ -178,7 +180,7 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit ca3bc65 ran `.ci/run` in 23 min 23 s, exit 0, with SIGNOFF
+of commit 22c2918 ran `.ci/run` in 28 min 40 s, exit 0, with SIGNOFF
 PARTIAL in each sign-off step, which judges only the checks named.
 
 `make signoff` builds every stage to the GDS (`scan`, `cts` with its shift
