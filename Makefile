@@ -239,9 +239,10 @@ CHECK_MAKE = $(MAKE)
 
 # every stage whose inputs changed is built again, from a clean checkout all
 # of them; the own checks run whatever the verdict, and the target fails with
-# sign-off's exit code, or when it passed, with theirs
+# sign-off's exit code, or when it passed, with theirs; SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv
 signoff: $(BUILD)/9_final.gds handoff-views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full; \
 	verdict=$$?; \
 	checks=0; \
 	for check in $(OWN_CHECKS); do $(CHECK_MAKE) $$check THREADS=$(THREADS) $(FINAL_CHECK_FILES) || checks=1; done; \
