@@ -13,7 +13,7 @@ RTL := rtl/mvm_pkg.sv $(filter-out rtl/mvm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/common.tcl
 
-.PHONY: all libs synth floorplan pdn place cts groute route eco flow-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
+.PHONY: all libs synth floorplan pdn place cts groute route repair eco flow-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
   ci bench early check-reset check-reset-selftest check-clock-tree check-clock-tree-selftest \
   check-utilization check-utilization-selftest check-slvt check-slvt-selftest \
   check-shift-ir check-shift-ir-selftest
@@ -28,6 +28,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
+repair: $(BUILD)/8_repair.odb
 eco: $(BUILD)/8_eco.odb
 flow-ci: place check-floorplan
 
@@ -181,9 +182,24 @@ $(BUILD)/8_route.md5: $(BUILD)/7_groute.odb flow/route.tcl $(ROUTE_SETTINGS) FOR
 $(BUILD)/8_route.odb: $(BUILD)/8_route.md5 | $(LIBS)
 	$(STAGE_ENV) $(call timed,8_route)$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl
 
-# repair on the extracted routed design: setup and hold, then slew, and the
-# touched nets routed again
-$(BUILD)/8_eco.md5: $(BUILD)/8_route.odb flow/eco.tcl $(ROUTE_SETTINGS) FORCE
+# repair on the extracted routed design: clock gates sized up or cloned for
+# clock slew at SS, hold buffers in shift at FF, then
+# slew and hold buffers in func at both corners, placed among the routed
+# cells, with every touched net routed again; then setup and hold by
+# threshold swaps that keep the wires
+$(BUILD)/8_repair.md5: $(BUILD)/8_route.odb flow/extract.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_repair.tcl \
+  constraints/shift.sdc $(ROUTE_SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD)/8_repair.odb: $(BUILD)/8_repair.md5 | $(LIBS)
+	$(STAGE_ENV) EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef \
+	  $(call timed,8_extract)$(OPENROAD) -log $(LOGS)/8_extract.log flow/extract.tcl
+	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_clock)$(OPENROAD) -log $(LOGS)/8_repair_clock.log flow/eco_clock.tcl
+	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_shift)$(OPENROAD) -log $(LOGS)/8_repair_shift.log flow/eco_shift.tcl
+	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair)$(OPENROAD) -log $(LOGS)/8_repair.log flow/eco_repair.tcl
+	rm -f $(BUILD)/8_route.spef
+
+$(BUILD)/8_eco.md5: $(BUILD)/8_repair.odb flow/eco.tcl $(ROUTE_SETTINGS) FORCE
 	$(stamp)
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.md5 | $(LIBS)

@@ -1,7 +1,7 @@
 source flow/common.tcl
 source flow/route_settings.tcl
 
-read_db $build/8_route.odb
+read_db $build/8_repair.odb
 read_corner_libraries
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -34,10 +34,11 @@ proc report_eco {summary label} {
 report_eco $summary "routed"
 
 # setup by threshold swaps alone: an RVT and an LVT cell of one size share
-# their outline and pins, so the routing stays as it is. A resize or a new
-# buffer needs the detailed router again, which on run 5's database showed
-# 1.8 million violations a third of the way through its first pass, at 48 GB,
-# and was stopped there. The swaps go through dbInst swapMaster, which keeps
+# their outline and pins, so the routing stays as it is. Buffers and resized
+# cells come from the repair stage before this one, which routes the nets
+# that it touched again (on run 5's database a full detailed route after such
+# a repair showed 1.8 million violations a third of the way through its
+# first pass, at 48 GB, and was stopped there). The swaps go through dbInst swapMaster, which keeps
 # the wires: in run 13 the resizer's vt_swap move, with the global router
 # started to take its changes, left both nets of its one swapped cell without
 # wires, and sign-off found them open.
@@ -218,9 +219,9 @@ file delete $build/8_eco_routed.spef
 # extract_parasitics drops the router's patch wires from the database in
 # memory, which left run 13 and 14 with V1 enclosure, corner spacing and
 # missing-shape errors in sign-off; so the swaps go onto a fresh copy of the
-# routed database, and that copy is written
+# repaired database, and that copy is written
 set routed [odb::dbDatabase_create]
-odb::read_db $routed $build/8_route.odb
+odb::read_db $routed $build/8_repair.odb
 set routed_block [[$routed getChip] getBlock]
 set applied 0
 foreach inst [$block getInsts] {

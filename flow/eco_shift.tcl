@@ -1,0 +1,67 @@
+# hold in shift on the routed design after the clock step, at FF alone: with both corners in one
+# session the shift groups' generated clocks take the slow corner's latency
+# at the fast one too (see the shift hold stage). Run 16's final database
+# missed shift hold at FF by 0.4 ps on one scan input in sign-off. The
+# buffers are placed among the routed cells; the repair stage that follows
+# routes every net that they touched.
+source flow/common.tcl
+source flow/route_settings.tcl
+
+if {![info exists ::env(ECO_SPEF)]} {
+  error "eco shift: ECO_SPEF is not set"
+}
+set corner FF
+read_db $build/8_repair_clock.odb
+read_libraries
+set ::clock_tree_built 1
+read_constraints constraints/shift.sdc
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use [concat $dont_use $place_dont_use]
+# as in the shift hold stage: the macros take no clock edge in shift
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
+read_spef $::env(ECO_SPEF)
+
+set summary [open $reports/eco_shift.txt w]
+proc report_shift {summary label} {
+  puts $summary [format "%s shift FF hold WNS %.1f ps, TNS %.1f ps, %d violating endpoints; setup WNS %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count min] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  flush $summary
+}
+report_shift $summary "routed"
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/eco_shift_hold_paths_routed.txt
+
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -hold -hold_margin $eco_hold_margin_ps -max_utilization $max_utilization -verbose
+
+# only new and resized cells move into place
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts $summary "instances added [expr {[llength [$block getInsts]] - [dict size $masters]}]"
+# the resizer's own view after its changes differs from a fresh timing (on
+# run 16's database it read -11.5 ps where a fresh read read +9.2 ps), so the
+# parasitics are read again; the new nets have none until they are routed
+read_spef $::env(ECO_SPEF)
+report_shift $summary "repaired (new nets without parasitics)"
+close $summary
+
+write_db $build/8_repair_shift.odb
