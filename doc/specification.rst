@@ -470,6 +470,21 @@ latency at the fast corner too. The targets are an insertion of at most
 and 350 ps at SS at the registers on the ``src_`` and ``hint_`` ports
 (Timing). The figures of each tree are in the run records.
 
+Steps 3 and 5 leave the ``hclk`` gates at the ICGx2 that synthesis chose and
+let a gate drive up to 24 registers over up to 40 um directly, which gave
+1003 of 18,050 clock pins a slew over the 60 ps that sign-off allows at TT
+(run 16, worst 108.4 ps). The repair stage after detailed routing
+(``flow/eco_clock.tcl``) mends them on the extracted wires: every gate
+whose slowest register clock pin is over 66 ps at SS is sized up, through
+``ICGx5_ASAP7_75t_L``, ``ICGx6p67DC_ASAP7_75t_L`` and
+``ICGx8DC_ASAP7_75t_L``, to the first that meets it, and a gate that the
+largest does not mend is cloned, the clone taking the half of its registers
+on the far side and standing at their centre. The 66 ps at SS follows from
+the ratio of TT to SS slew at the same clock pins in run 16's sign-off, 0.64
+to 0.83, which puts 66 ps at SS under 55 ps at TT. Sizing the gates at the
+tree stage instead would move the tree's balance, and is left to a later
+tree.
+
 Resets
 ^^^^^^
 
