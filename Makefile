@@ -196,7 +196,8 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.md5 | $(LIBS)
 	  $(call timed,8_extract)$(OPENROAD) -log $(LOGS)/8_extract.log flow/extract.tcl
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_clock)$(OPENROAD) -log $(LOGS)/8_repair_clock.log flow/eco_clock.tcl
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_shift)$(OPENROAD) -log $(LOGS)/8_repair_shift.log flow/eco_shift.tcl
-	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair)$(OPENROAD) -log $(LOGS)/8_repair.log flow/eco_repair.tcl
+	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef ECO_LOG=$(LOGS)/8_repair.log \
+	  $(call timed,8_repair)$(OPENROAD) -log $(LOGS)/8_repair.log flow/eco_repair.tcl
 	rm -f $(BUILD)/8_route.spef
 
 $(BUILD)/8_eco.md5: $(BUILD)/8_repair.odb flow/eco.tcl $(ROUTE_SETTINGS) FORCE

@@ -165,11 +165,54 @@ check_placement -verbose
 global_connect
 check_supplies
 
-detailed_route \
-  -output_drc $reports/eco_repair_drc.rpt \
-  -droute_end_iter $route_iterations \
-  -save_guide_updates \
-  -verbose 1
+# access points for every pin in the repaired placement. In run 17 the
+# router, started on the repaired database without them, stopped in its
+# third pass with DRT-1231 on two scan pins of cells that the repair had not
+# touched (u_cluster.handoff_block[8]/SE, u_cluster.handoff_syy[249]/SI),
+# whose nets it had ripped up near a violation.
+pin_access
+proc route_repaired {reports route_iterations} {
+  detailed_route \
+    -output_drc $reports/eco_repair_drc.rpt \
+    -droute_end_iter $route_iterations \
+    -save_guide_updates \
+    -verbose 1
+}
+# should a pin still have no access point, the nets of the pins that the
+# log names lose their wires too, and the router runs once more
+if {[catch {route_repaired $reports $route_iterations} message]} {
+  if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
+    error $message
+  }
+  set log [open $::env(ECO_LOG)]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set nets {}
+  foreach {match pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco repair: $pin of the router's message is not in the database"
+    }
+    set net [[$inst findITerm $mterm] getNet]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  if {[llength $nets] == 0} {
+    error "eco repair: DRT-1231 without a pin in $::env(ECO_LOG)"
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] 1
+  }
+  puts $summary "detailed routing stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; their [llength [lsort -unique $nets]] nets routed again"
+  flush $summary
+  pin_access
+  route_repaired $reports $route_iterations
+}
 set violations 0
 if {[file exists $reports/eco_repair_drc.rpt]} {
   set report [open $reports/eco_repair_drc.rpt]
