@@ -211,7 +211,26 @@ if {[catch {route_repaired $reports $route_iterations} message]} {
   puts $summary "detailed routing stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; their [llength [lsort -unique $nets]] nets routed again"
   flush $summary
   pin_access
-  route_repaired $reports $route_iterations
+  # should the router stop once more, every signal net loses its wires and
+  # is routed again from the repaired global routing guides, as after the
+  # global routing stage
+  if {[catch {route_repaired $reports $route_iterations} message]} {
+    puts $summary "detailed routing stopped again ($message); every signal net routed again from its guides"
+    flush $summary
+    set all_nets 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] 1
+      incr all_nets
+    }
+    puts $summary "wires destroyed on $all_nets nets"
+    flush $summary
+    pin_access
+    route_repaired $reports $route_iterations
+  }
 }
 set violations 0
 if {[file exists $reports/eco_repair_drc.rpt]} {
