@@ -299,3 +299,39 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - 0 (router)
      - 385,950 instances with fill and decap
+   * - 17
+     - 39c85cd (RTL c8a66d9), clean clone
+     - global placement
+     - -159.4
+     - -3.748
+     - -6.4
+     - 0.099
+     - not run
+     - same netlist as run 16
+   * - 17
+     - 39c85cd (RTL c8a66d9), clean clone
+     - clock tree, repaired
+     - 2.0
+     - 0.0
+     - 9.2
+     - not routed
+     - not run
+     - 157,667 instances
+   * - 17
+     - 39c85cd (RTL c8a66d9), clean clone
+     - global routing, repaired
+     - 11.1
+     - 0.0
+     - 10.0
+     - 0
+     - not run
+     - 159,938 instances
+   * - 17
+     - cd5bc9f repair stage on 39c85cd's routing
+     - repair stage, after its clock and shift steps (worst of SS and FF, hold at FF)
+     - -27.3
+     - not recorded
+     - -11.6
+     - 0
+     - stopped (DRT-1231 in the third pass)
+     - 161,058 instances after the repair

@@ -180,11 +180,13 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit 22c2918 ran `.ci/run` in 28 min 40 s, exit 0, with SIGNOFF
-PARTIAL in each sign-off step, which judges only the checks named.
+of commit 93d510e ran `.ci/run` in 26 min 52 s, exit 0, with an empty home
+folder and the flow running beside it (bench 107 s of sign-off time there,
+coverage and mutants included), with SIGNOFF PARTIAL in each sign-off step,
+which judges only the checks named.
 
 `make signoff` builds every stage to the GDS (`scan`, `cts` with its shift
-hold stage, `groute`, `route`, `eco`, `final`, `gds`), runs
+hold stage, `groute`, `route`, `repair`, `eco`, `final`, `gds`), runs
 `signoff run signoff/rysyn_mvm.toml` and then the own checks on the final
 files (run 13 took about five hours at 12 threads: detailed routing 2 hours
 at a 49 GB peak, the sign-off run about an hour, its routing check 63
@@ -202,8 +204,8 @@ SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA,
 Verilator and Icarus Verilog, KLayout's Python module, and the ASAP7 platform
 under `$FLOW_HOME` (default `/opt/orfs/flow`). Stages write to `build/`, one
 checkpoint each (`1_synth.v`, `2_floorplan.odb`, `3_pdn.odb`, `4_place.odb`,
-`5_scan.odb`, `6_cts.odb`, `7_groute.odb`, `8_route.odb`, `8_eco.odb`,
-`9_final.odb`), and a stage runs again only when the content of its inputs
+`5_scan.odb`, `6_cts.odb`, `7_groute.odb`, `8_route.odb`, `8_repair.odb`,
+`8_eco.odb`, `9_final.odb`), and a stage runs again only when the content of its inputs
 changes. `THREADS` sets the thread count (4 by default, 8 in CI); a run
 repeats exactly only at the same count.
 
