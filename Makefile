@@ -196,7 +196,7 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.md5 | $(LIBS)
 	  $(call timed,8_extract)$(OPENROAD) -log $(LOGS)/8_extract.log flow/extract.tcl
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_clock)$(OPENROAD) -log $(LOGS)/8_repair_clock.log flow/eco_clock.tcl
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_shift)$(OPENROAD) -log $(LOGS)/8_repair_shift.log flow/eco_shift.tcl
-	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef ECO_LOG=$(LOGS)/8_repair.log \
+	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef \
 	  $(call timed,8_repair)$(OPENROAD) -log $(LOGS)/8_repair.log flow/eco_repair.tcl
 	rm -f $(BUILD)/8_route.spef
 
@@ -255,14 +255,19 @@ FINAL_CHECK_FILES := RESET_NETLIST=$(BUILD)/9_final.v SCAN_NETLIST=$(BUILD)/9_fi
 CHECK_MAKE = $(MAKE)
 
 # every stage whose inputs changed is built again, from a clean checkout all
-# of them; the own checks run whatever the verdict, and the target fails with
+# of them; the own checks run whatever the verdict, beside the sign-off run
+# (which takes about an hour) at CHECK_THREADS, and the target fails with
 # sign-off's exit code, or when it passed, with theirs; SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv
+CHECK_THREADS ?= 3
 signoff: $(BUILD)/9_final.gds handoff-views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full; \
-	verdict=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/full > $(LOGS)/signoff.log 2>&1 & \
+	signoff_pid=$$!; \
 	checks=0; \
-	for check in $(OWN_CHECKS); do $(CHECK_MAKE) $$check THREADS=$(THREADS) $(FINAL_CHECK_FILES) || checks=1; done; \
+	for check in $(OWN_CHECKS); do $(CHECK_MAKE) $$check THREADS=$(CHECK_THREADS) $(FINAL_CHECK_FILES) || checks=1; done; \
+	wait $$signoff_pid; \
+	verdict=$$?; \
+	cat $(LOGS)/signoff.log; \
 	[ $$verdict -ne 0 ] && exit $$verdict; \
 	exit $$checks
 

@@ -179,18 +179,25 @@ proc route_repaired {reports route_iterations} {
     -verbose 1
 }
 # should a pin still have no access point, the nets of the pins that the
-# log names lose their wires too, and the router runs once more
-if {[catch {route_repaired $reports $route_iterations} message]} {
-  if {![string match *DRT-1231* $message] || ![info exists ::env(ECO_LOG)]} {
+# router names lose their wires too, and the router runs once more
+# The router's messages are taken from the logger itself (a tee into a
+# string): the log file is not yet written out when the router stops, and in
+# the release run's first try the pins read from it came back empty.
+utl::teeStringBegin
+set route_failed [catch {route_repaired $reports $route_iterations} message]
+set route_messages [utl::teeStringEnd]
+if {$route_failed} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
-  set log [open $::env(ECO_LOG)]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $log]]
-  close $log
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_messages]
   set nets {}
   foreach {match pin} $pins {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco repair: $pin of the router's message is not in the database"
     }
@@ -200,7 +207,7 @@ if {[catch {route_repaired $reports $route_iterations} message]} {
     }
   }
   if {[llength $nets] == 0} {
-    error "eco repair: DRT-1231 without a pin in $::env(ECO_LOG)"
+    error "eco repair: DRT-1231 without a pin in the router's messages"
   }
   foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
