@@ -335,3 +335,39 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - stopped (DRT-1231 in the third pass)
      - 161,058 instances after the repair
+   * - 18
+     - 93d510e (RTL c8a66d9), clean clone, release run
+     - global placement
+     - -159.4
+     - -3.748
+     - -6.4
+     - not recorded
+     - not run
+     - 135,295 cells synthesized
+   * - 18
+     - 93d510e (RTL c8a66d9), clean clone, release run
+     - clock tree, repaired
+     - 2.0
+     - 0.0
+     - 9.2
+     - not routed
+     - not run
+     - 157,667 instances
+   * - 18
+     - 93d510e (RTL c8a66d9), clean clone, release run
+     - global routing, repaired
+     - 11.1
+     - 0.0
+     - 10.0
+     - 0
+     - not run
+     - 159,938 instances
+   * - 18
+     - 883d076 repair stage on 93d510e's routing
+     - repair stage, after its clock and shift steps (worst of SS and FF, hold at FF)
+     - -30.8
+     - -0.554
+     - -10.9
+     - 0
+     - router stopped three times (DRT-1231); full re-route not ended
+     - 161,086 instances after the repair

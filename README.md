@@ -11,29 +11,37 @@ is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 ![Signal routing of run 16 on M2 to M7 by layer, power grid left out, macros grey](runs/run16_signal_routing.png)
 
 The design is **not signed off**. The RTL is frozen at commit c8a66d9. The
-last full sign-off is run 14's (commit ad412b7, SIGNOFF FAIL), and the last
-routed database is run 15's (commit 55a5f4c on run 13's routing, from a
-clean checkout of d4cd511), on which drc, lvs, parasitics and routing pass.
-Functional timing is met there at SS, TT and FF in `func` and `capture`;
-shift hold, slew, clock slew, the clock tree targets and the RTL comparison
-are not. Commits 1c3e472 to f6ddb13 change the flow against each of those
-causes (fixed outline, port buffers, shift hold one corner a session, gates
-split at their registers, slew margin at global routing, ECO margins, and
-the synthesis of register arrays); run 16, a development run of them,
-reached the final database: `vclk` skew is met at SS and FF (46.7 and 39.3
-ps), insertion misses by 14.3 ps (364.3 ps at SS), 9 slew violations remain
-where run 13 had 218, and hold at FF misses by 6.2 ps on 16 AHB input paths
-after the ECO stage. No sign-off has judged run 16.
-Run 16's figures are in [runs/run16_closure.rst](runs/run16_closure.rst).
+last full sign-off is run 14's (commit ad412b7, SIGNOFF FAIL); no sign-off
+has judged a later database in full.
 
-Pictures of run 16's final database: [units](runs/run16_units.png) (registers
-by unit), [clock tree](runs/run16_clock_tree.png) (routed clock nets, trunks
-red, gated trees blue, clock gates black), drawn by `scripts/unit_map.py` and
-`scripts/def_picture.py` from its DEF; run 15's are beside them
-([units](runs/run15_units.png), [clock tree](runs/run15_clock_tree.png)).
+Run 18, the release run, is a clean clone of commit 93d510e built with
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` on a new machine. It gave
+the same figures as runs 16 and 17 through detailed routing (0 violations,
+48.9 GB peak) and ran the repair stage that commits 537597e to 883d076 add
+after detailed routing: 214 clock gates sized up and 33 cloned for clock
+slew, 867 shift hold buffers at FF, and setup, hold and slew repair in
+`func` at SS and FF (1382 instances changed or added). The detailed router
+then stopped three times in its third pass with `DRT-1231`, a scan input of
+an unchanged flip-flop without an access point, and the stage fell back to
+routing every signal net again from the repaired guides. That route had not ended at this commit.
+Run 18's record is [runs/run18_release.rst](runs/run18_release.rst).
+
+Pictures of run 16's final database, the latest that reached the final
+stage: the routing above, [units](runs/run16_units.png) (registers by unit)
+and [clock tree](runs/run16_clock_tree.png) (routed clock nets, trunks red,
+gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
+`scripts/unit_map.py` from its DEF.
+
+What is closed and what is open is listed under Open items. The figures of
+the table name their run and commit; where run 18 has no figure yet, the
+latest earlier run's stands.
 
 ## Targets and results
 
+Run 18 is the release run above, recorded in
+[runs/run18_release.rst](runs/run18_release.rst); run 17, a clean clone of
+39c85cd to detailed routing with the first repair stage, in
+[runs/run17_repair_attempt.rst](runs/run17_repair_attempt.rst).
 Run 13 is a clean checkout of commit d4cd511 (RTL c8a66d9) built with
 `make signoff THREADS=12`; its record is
 [runs/run12_full_signoff.rst](runs/run12_full_signoff.rst). Run 16 is a
@@ -47,18 +55,20 @@ an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | bench, CI clone of d4cd511 |
-| Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 |
-| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; 39.0 s together in the bench sign-off with coverage and mutants beside them, 43 s in CI with the flow running beside them (a note, not a failure) | bench sign-off at 44f0c61, three threads; CI clone of 22c2918 |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion | CI clone of d4cd511 |
-| Mutants | every mutant caught, or a better test | 30 of 30 and 20 of 20 control mutants; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | bench sign-off at 44f0c61; CI clone of ca3bc65 |
-| Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,295 with 18,040 scan flip-flops, `LANES` 4 (135,371 before the register arrays were mapped word by word) | run 16, 6efae17 |
-| Outline | die at most 65,000 um2; 54% starting utilization, 1.2:1 | fixed core 273.456 x 227.880 um, die 277.776 x 232.200 um (64,500 um2); 54.0% at synthesis, 57.2% placed | run 16, 6efae17; CI clone of ca3bc65 |
-| Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | run 16: -159.4 ps, TNS -3.748 ns, on the synchronized reset's fanout buffers, met after the tree; runs 10, 12 and 13: -44.2 ps | run 16, 6efae17 |
-| Setup and hold at SS, func, after tree and repair | met | run 16: setup +2.0 ps, hold +9.2 ps, 157,667 instances; run 13: +2.5 and +8.6 ps | run 16, 6efae17 |
+| Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | bench, CI clone of 93d510e |
+| Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 (the bench is unchanged since) |
+| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; 39.0 s together in the bench sign-off with coverage and mutants beside them, 43 s in CI with the flow running beside them (a note, not a failure); in CI on 93d510e the bench check took 107 s of sign-off time with the flow at 12 threads beside it | bench sign-off at 44f0c61, three threads; CI clones of 22c2918 and 93d510e |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | CI clones of d4cd511 and 93d510e |
+| Mutants | every mutant caught, or a better test | 30 of 30 and 20 of 20 control mutants; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below); mutants 2 of 2 items | bench sign-off at 44f0c61; CI clones of ca3bc65 and 93d510e |
+| Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,295 with 18,040 scan flip-flops, `LANES` 4 (135,371 before the register arrays were mapped word by word) | runs 16 to 18; run 18, 93d510e |
+| Outline | die at most 65,000 um2; 54% starting utilization, 1.2:1 | fixed core 273.456 x 227.880 um, die 277.776 x 232.200 um (64,500 um2); 54.0% at synthesis, 57.2% placed | run 18, 93d510e; CI clone of 93d510e |
+| Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | runs 16 to 18: -159.4 ps, TNS -3.748 ns, on the synchronized reset's fanout buffers, met after the tree; runs 10, 12 and 13: -44.2 ps | run 18, 93d510e |
+| Setup and hold at SS, func, after tree and repair | met | runs 16 to 18: setup +2.0 ps, hold +9.2 ps, 157,667 instances; run 13: +2.5 and +8.6 ps | run 18, 93d510e |
 | Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | run 16: 1038 gates after 734 splits; `vclk` gates balanced to mean sink arrivals of 374.0 to 402.2 ps at SS late on placement parasitics (run 13: 381.6 to 406.0 ps), `hclk` 296.3 to 319.1 ps | run 16, 6efae17 |
 | RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` (7 of 7, 14 of 56,504 points on random cycles), `equiv`, `structure` and `crossings` pass on run 16's global-routed database; `rtl` failed on run 14's final netlist | run 16, 9f21ddf, global routing |
-| Setup and hold at SS, func, global routing and repair | met, no overflow | run 16: setup +11.1 ps, hold +10.0 ps with 10 ps margins, no overflow, 22.81% of the resources; run 13: +4.4 and +7.9 ps | run 16, 9f21ddf |
+| Setup and hold at SS, func, global routing and repair | met, no overflow | runs 16 to 18: setup +11.1 ps, hold +10.0 ps with 10 ps margins, no overflow, 22.81% of the resources; run 13: +4.4 and +7.9 ps | run 18, 93d510e |
+| Detailed routing, release run | no violation | 0 violations, 999,050 um of wire, 1,471,612 vias, 2885 s at 12 threads, 48.9 GB peak | run 18, 93d510e |
+| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | before: worst gate 168.5 ps at SS on 214 gates, shift hold at FF -26.4 ps (178 endpoints), func setup -30.8 ps (38), hold -10.9 ps (21), 9 slew violations; after, on unextracted new nets: gates 82.8 ps at worst, shift hold +10.0 ps; the routing of the repair stopped three times with DRT-1231 and had not ended its fallback at this commit | run 18, 883d076 |
 | Setup and hold at SS, func, routed | met | -10.9 ps setup (6 endpoints) and -10.7 ps hold at FF (4) on extracted parasitics before the ECO stage; +21.6 and +0.3 ps after its 11 threshold swaps | run 14, 0cead7d on run 13's routing |
 | Setup and hold, run 16 routed and after the ECO stage | met | routed: setup -19.6 ps (2 endpoints) at SS, hold -6.2 ps (24) at FF; after 140 threshold swaps: setup +11.5 ps, hold -6.2 ps on 16 endpoints (AHB data inputs into `u_config.u_ahb`); final stage hold at SS +24.6 ps; detailed routing 0 violations in 3105 s at 12 threads, 48.9 GB peak | run 16, 9f21ddf, ECO stage of f6ddb13 |
 | Slew, run 16 | 320 ps at SS | 9 pins over after routing (run 13: 218), worst 341.0 ps at the final stage | run 16 |
@@ -80,7 +90,7 @@ an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 13, d4cd511 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 13, d4cd511 |
 | Scan flush and four-state reset on run 16's netlist | as above | both pass on the netlist of run 16's global-routed database: 16 chains, 3412 shifts, 0 macro clock edges with `scan_en` high; 561 and 253 samples, none unknown | run 16, 9f21ddf, global routing |
-| CI | under 180 minutes, aim 20 | 28 min 40 s, exit 0, on a clean clone with an empty home folder (23 min 23 s at ca3bc65) | commit 22c2918 |
+| CI | under 180 minutes, aim 20 | 26 min 52 s, exit 0, on a clean clone with an empty home folder and the flow beside it (28 min 40 s at 22c2918) | commit 93d510e |
 
 ## Sign-off
 
@@ -119,20 +129,42 @@ and the scan definition; RTL freeze at c8a66d9; the hand-off views of run
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
+- Release: run 18, the clean-checkout `make signoff`, has not reached
+  sign-off. Its repair stage's detailed routing stopped three times with
+  `DRT-1231` on the scan input of an unchanged flip-flop (twice
+  `u_cluster.handoff_syy[249]`, once
+  `u_fetch.u_issue.block[0].descriptor[17]`), always in the router's third
+  pass, after the stage had computed every pin's access points beforehand
+  and routed the named pin's net again; run 17 stopped the same way. The
+  stage's last fallback routes every signal net again from the repaired
+  guides. That route had not ended at this commit. Until a run passes this stage, the classes that it
+  repairs (clock slew, shift hold, functional hold, slew) have no figure
+  after detailed routing.
 - Shift hold (run 14's sign-off: -71.8 ps at FF on synchronizer D inputs,
   `scan_out` -28.3 ps). The shift stage read -167.6 ps where sign-off read
   -28.3 ps because it loaded both corners, so that the shift groups'
   generated clocks took the slow latency at the fast corner; it now runs one
-  corner a session and times the D inputs. No sign-off has judged it since.
+  corner a session and times the D inputs. Sign-off on run 16's final
+  database (`--only`, scratch configuration) read -0.36 ps at FF on one
+  endpoint; the repair stage buffers shift hold at FF on the routed
+  parasitics (run 18: -26.4 ps on 178 endpoints before, +10.0 ps after on
+  unextracted new nets).
 - Slew and port buffers: every port now has a buffer and global routing
   repairs slew with 25% margin; run 16 routed with 9 pins over 320 ps (run
-  13: 218), worst 341.0 ps. No scripted repair after detailed routing exists
-  yet beyond the ECO stage's threshold swaps, which cannot mend these.
-- Functional hold at FF in run 16: -6.2 ps on 16 endpoints after the ECO
-  stage, AHB data inputs into `u_config.u_ahb` registers, whose `hclk` tree
-  came later than in run 13 once placement moved them to the middle of the
-  die. The ECO stage's first version swapped clock buffers for hold and made
-  it worse; it now leaves the tree alone.
+  13: 218), worst 341.0 ps. The repair stage mends slew with 10% margin on
+  the routed parasitics and routes its buffers (run 18: 9 violations
+  before).
+- Functional hold at FF: run 16 ended its ECO stage at -6.2 ps on 16
+  endpoints, and sign-off on its final database read -3.8 ps on 10 (AHB
+  data inputs into `u_config.u_ahb`). The repair stage buffers hold at SS
+  and FF with 10 ps margin (run 18: -10.9 ps on 21 endpoints before).
+- Clock slew: sign-off on run 16's final database read 1003 of 18,050 clock
+  pins over 60 ps at TT, worst 108.4 ps, behind 13 `hclk` ICGx2 gates and
+  65 `vclk` ICGx5 gates that drive 20 to 24 registers directly. The repair
+  stage sizes such gates up, or clones them at their far sinks, against a
+  66 ps target at SS (run 18: 214 sized, 33 cloned, worst 168.5 ps before,
+  82.8 ps after on unextracted nets, so the target is not yet met at every
+  gate).
 - Clock tree: run 16's final `vclk` insertion is 364.3 ps at SS against
   350 ps (run 13: 396.1 ps); skew is met, 46.7 ps at SS and 39.3 ps at FF
   (run 13: 103.0 and 85.8 ps); 25 of 707 port registers lie outside their
