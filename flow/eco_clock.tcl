@@ -32,6 +32,16 @@ read_constraints constraints/func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $::env(ECO_SPEF)
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# the step's new nets get their global routes in this session, as the
+# repair stage's own do: the repair stage's incremental global routing sees
+# only the changes of its own session, and the detailed router skips a net
+# without a guide (run 18's full re-route left 900 nets of the clock and
+# shift steps without wires)
+foreach layer $signal_layer_list adjustment $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 set block [ord::get_db_block]
 set summary [open $reports/eco_clock.txt w]
@@ -177,5 +187,19 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental
+# every net of two pins or more has a guide for the detailed router
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "eco clock: [llength $unguided] nets without global routes: [lrange $unguided 0 9]"
+}
 
 write_db $build/8_repair_clock.odb

@@ -23,6 +23,15 @@ set_dont_use [concat $dont_use $place_dont_use]
 # as in the shift hold stage: the macros take no clock edge in shift
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
 read_spef $::env(ECO_SPEF)
+# the step's new nets get their global routes in this session, as the
+# repair stage's own do: the repair stage's incremental global routing sees
+# only the changes of its own session, and the detailed router skips a net
+# without a guide (run 18's full re-route left 900 nets of the clock and
+# shift steps without wires)
+foreach layer $signal_layer_list adjustment $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
 
 set summary [open $reports/eco_shift.txt w]
 proc report_shift {summary label} {
@@ -56,6 +65,20 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+global_route -end_incremental
+# every net of two pins or more has a guide for the detailed router
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "eco shift: [llength $unguided] nets without global routes: [lrange $unguided 0 9]"
+}
 puts $summary "instances added [expr {[llength [$block getInsts]] - [dict size $masters]}]"
 # the resizer's own view after its changes differs from a fresh timing (on
 # run 16's database it read -11.5 ps where a fresh read read +9.2 ps), so the
