@@ -108,8 +108,15 @@ Detailed routing of the repaired database:
      - 0: 8804, 1: 1394, 2: stopped
      - ``DRT-1231`` on ``u_fetch.u_issue.block[0].descriptor[17]/SI``, a pin
        of another flip-flop that no repair changed; every signal net then
-       lost its wires and is routed again from the repaired guides
-       (not ended at this commit)
+       lost its wires and is routed again from the repaired guides (next
+       row)
+   * - 4
+     - 883d076
+     - full route: 0: 21,440, 1: 3701, 2, 3: 133, 4: 0
+     - 0 violations after 48 min 44 s (router's peak 47.8 GB), 1,001,556 um
+       of wire, 1,472,148 vias; the stage's open-net check then found 900
+       nets without wires and stopped the stage before it wrote its
+       database; ``make`` ended with status 2 after 2 h 34 min 37 s
 
 Each stop came in the router's third pass, on the scan input of a
 flip-flop that the repair had neither moved nor resized, whose net the
@@ -119,4 +126,32 @@ stored access point there; why the router finds none in its third pass is
 not known. Computing access points for every pin beforehand
 (``pin_access``) did not prevent it.
 
-The run had not passed its repair stage at this commit, so it has no final database, views, sign-off verdict or own check results yet.
+Nets without guides
+-------------------
+
+The 900 nets are the nets that the clock and shift steps create (the shift
+step's hold buffers, ``net43232`` driven by ``hold43233`` and the like, and
+the clock gates' clones). Each step runs in a session of its own and writes
+its database without global routes for its new nets; the functional step's
+``global_route -start_incremental`` and ``-end_incremental`` route only what
+changes in its own session, so those nets reached the detailed router
+without a guide, and the router leaves such a net unrouted. On run 18's
+``8_repair_shift.odb`` a query for nets of two pins or more without a guide
+finds exactly 900.
+
+Commit 2bb26f0 gives the clock and shift steps their own incremental global
+routing, with the layer adjustments of the routing stages, and each step now
+fails when a net of two pins or more is left without a guide. Run on run
+18's databases in a scratch build folder (eco_clock.tcl 98.8 s, eco_shift.tcl
+192.7 s at eight threads), both steps gave the figures above again and the
+query found 0 nets without a guide, where the databases of the release run
+had 900. Whether the nets without guides also caused the ``DRT-1231`` stops
+is not known; they lie among the scan paths where the stops came.
+
+The functional step (``eco_repair.tcl``, twelve threads) was started on
+those databases in the same scratch folder at 16:43 UTC; it had not ended at
+this commit.
+
+Run 18 has no repaired database, so it has no final database, views,
+sign-off verdict or own check results; the repair stage must run again from
+a clean checkout of a commit with 2bb26f0.

@@ -369,5 +369,5 @@ use global-route parasitics, and their overflow is the global router's.
      - -0.554
      - -10.9
      - 0
-     - router stopped three times (DRT-1231); full re-route not ended
+     - router stopped three times (DRT-1231); full re-route 0 violations, 900 nets without wires, stage stopped
      - 161,086 instances after the repair

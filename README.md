@@ -23,7 +23,14 @@ slew, 867 shift hold buffers at FF, and setup, hold and slew repair in
 `func` at SS and FF (1382 instances changed or added). The detailed router
 then stopped three times in its third pass with `DRT-1231`, a scan input of
 an unchanged flip-flop without an access point, and the stage fell back to
-routing every signal net again from the repaired guides. That route had not ended at this commit.
+routing every signal net again from the repaired guides. That route ended
+with 0 violations, but 900 nets had no wires: the nets that the clock and
+shift steps had created, which reached the router without global routes.
+The stage stopped before writing its database, so run 18 has no final
+database and no sign-off. Commit 2bb26f0 gives those steps their own
+global routing and a check that no net is left without a guide (900 such
+nets on run 18's databases, 0 with the change); the release run must be
+repeated from a clean checkout with it.
 Run 18's record is [runs/run18_release.rst](runs/run18_release.rst).
 
 Pictures of run 16's final database, the latest that reached the final
@@ -68,7 +75,7 @@ an estimate.
 | RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` (7 of 7, 14 of 56,504 points on random cycles), `equiv`, `structure` and `crossings` pass on run 16's global-routed database; `rtl` failed on run 14's final netlist | run 16, 9f21ddf, global routing |
 | Setup and hold at SS, func, global routing and repair | met, no overflow | runs 16 to 18: setup +11.1 ps, hold +10.0 ps with 10 ps margins, no overflow, 22.81% of the resources; run 13: +4.4 and +7.9 ps | run 18, 93d510e |
 | Detailed routing, release run | no violation | 0 violations, 999,050 um of wire, 1,471,612 vias, 2885 s at 12 threads, 48.9 GB peak | run 18, 93d510e |
-| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | before: worst gate 168.5 ps at SS on 214 gates, shift hold at FF -26.4 ps (178 endpoints), func setup -30.8 ps (38), hold -10.9 ps (21), 9 slew violations; after, on unextracted new nets: gates 82.8 ps at worst, shift hold +10.0 ps; the routing of the repair stopped three times with DRT-1231 and had not ended its fallback at this commit | run 18, 883d076 |
+| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | before: worst gate 168.5 ps at SS on 214 gates, shift hold at FF -26.4 ps (178 endpoints), func setup -30.8 ps (38), hold -10.9 ps (21), 9 slew violations; after, on unextracted new nets: gates 82.8 ps at worst, shift hold +10.0 ps; the routing of the repair stopped three times with DRT-1231; its full re-route ended with 0 violations and 900 nets without wires (no global routes), so the stage stopped | run 18, 883d076 |
 | Setup and hold at SS, func, routed | met | -10.9 ps setup (6 endpoints) and -10.7 ps hold at FF (4) on extracted parasitics before the ECO stage; +21.6 and +0.3 ps after its 11 threshold swaps | run 14, 0cead7d on run 13's routing |
 | Setup and hold, run 16 routed and after the ECO stage | met | routed: setup -19.6 ps (2 endpoints) at SS, hold -6.2 ps (24) at FF; after 140 threshold swaps: setup +11.5 ps, hold -6.2 ps on 16 endpoints (AHB data inputs into `u_config.u_ahb`); final stage hold at SS +24.6 ps; detailed routing 0 violations in 3105 s at 12 threads, 48.9 GB peak | run 16, 9f21ddf, ECO stage of f6ddb13 |
 | Slew, run 16 | 320 ps at SS | 9 pins over after routing (run 13: 218), worst 341.0 ps at the final stage | run 16 |
@@ -137,8 +144,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   pass, after the stage had computed every pin's access points beforehand
   and routed the named pin's net again; run 17 stopped the same way. The
   stage's last fallback routes every signal net again from the repaired
-  guides. That route had not ended at this commit. Until a run passes this stage, the classes that it
-  repairs (clock slew, shift hold, functional hold, slew) have no figure
+  guides: 0 violations, but 900 nets without wires, the clock and shift
+  steps' new nets, which had no global routes (mended in 2bb26f0, checked
+  on run 18's databases, not yet through a full run). Until a run passes
+  this stage, the classes that it repairs (clock slew, shift hold, functional hold, slew) have no figure
   after detailed routing.
 - Shift hold (run 14's sign-off: -71.8 ps at FF on synchronizer D inputs,
   `scan_out` -28.3 ps). The shift stage read -167.6 ps where sign-off read
