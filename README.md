@@ -228,10 +228,15 @@ which judges only the checks named.
 
 `make signoff` builds every stage to the GDS (`scan`, `cts` with its shift
 hold stage, `groute`, `route`, `repair`, `eco`, `final`, `gds`), runs
-`signoff run signoff/rysyn_mvm.toml` and then the own checks on the final
-files (run 13 took about five hours at 12 threads: detailed routing 2 hours
-at a 49 GB peak, the sign-off run about an hour, its routing check 63
-minutes of that). `make handoff` writes the GDS, the LEF abstract, Liberty
+`signoff run signoff/rysyn_mvm.toml` with the own checks on the final files
+beside it (at `CHECK_THREADS`, 3 by default). Run 13 took about five hours
+at 12 threads (the sign-off run about an hour, its routing check 63 minutes
+of that); run 18 took 2 h 45 min to detailed routing (48.9 GB peak), and
+its repair stage, whose detailed routing alone took 49 minutes in its full
+re-route, had not passed when the run ended, so a full run should be
+counted at six to seven hours. The `repair` stage runs `flow/extract.tcl`,
+`flow/eco_clock.tcl`, `flow/eco_shift.tcl` and `flow/eco_repair.tcl` on the
+routed database, and `flow/eco.tcl` swaps thresholds after it. `make handoff` writes the GDS, the LEF abstract, Liberty
 models of `func` and `shift` at SS and FF (one corner a session), the netlist
 with supplies, SPEF and the three SDCs and the scan definition, and reads
 each back with another tool; `make signoff` builds them before sign-off,
