@@ -64,7 +64,7 @@ an estimate.
 |---|---|---|---|
 | Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | bench, CI clone of 93d510e |
 | Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 (the bench is unchanged since) |
-| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; 39.0 s together in the bench sign-off with coverage and mutants beside them, 43 s in CI with the flow running beside them (a note, not a failure); in CI on 93d510e the bench check took 107 s of sign-off time with the flow at 12 threads beside it | bench sign-off at 44f0c61, three threads; CI clones of 22c2918 and 93d510e |
+| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; 39.0 s together in the bench sign-off with coverage and mutants beside them, 43 s in CI with the flow running beside them (a note, not a failure); in CI on 93d510e the bench check took 107 s of sign-off time with the flow at 12 threads beside it, and on c97bacf the twelve runs took 46 s with a 12-thread experiment beside them | bench sign-off at 44f0c61, three threads; CI clones of 22c2918 and 93d510e |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | CI clones of d4cd511 and 93d510e |
 | Mutants | every mutant caught, or a better test | 30 of 30 and 20 of 20 control mutants; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below); mutants 2 of 2 items | bench sign-off at 44f0c61; CI clones of ca3bc65 and 93d510e |
 | Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,295 with 18,040 scan flip-flops, `LANES` 4 (135,371 before the register arrays were mapped word by word) | runs 16 to 18; run 18, 93d510e |
@@ -97,7 +97,7 @@ an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 13, d4cd511 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 13, d4cd511 |
 | Scan flush and four-state reset on run 16's netlist | as above | both pass on the netlist of run 16's global-routed database: 16 chains, 3412 shifts, 0 macro clock edges with `scan_en` high; 561 and 253 samples, none unknown | run 16, 9f21ddf, global routing |
-| CI | under 180 minutes, aim 20 | 26 min 52 s, exit 0, on a clean clone with an empty home folder and the flow beside it (28 min 40 s at 22c2918) | commit 93d510e |
+| CI | under 180 minutes, aim 20 | 34 min 7 s, exit 0, on a clean clone with an empty home folder and a repair-stage experiment beside it; 26 min 52 s at 93d510e with the release run beside it | commits c97bacf and 93d510e |
 
 ## Sign-off
 
@@ -221,8 +221,9 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit 93d510e ran `.ci/run` in 26 min 52 s, exit 0, with an empty home
-folder and the flow running beside it (bench 107 s of sign-off time there,
+of commit c97bacf ran `.ci/run` in 34 min 7 s, exit 0, with an empty home
+folder and a repair-stage experiment at 12 threads beside it; one of commit
+93d510e in 26 min 52 s, exit 0, with the flow running beside it (bench 107 s of sign-off time there,
 coverage and mutants included), with SIGNOFF PARTIAL in each sign-off step,
 which judges only the checks named.
 
