@@ -148,9 +148,15 @@ query found 0 nets without a guide, where the databases of the release run
 had 900. Whether the nets without guides also caused the ``DRT-1231`` stops
 is not known; they lie among the scan paths where the stops came.
 
-The functional step (``eco_repair.tcl``, twelve threads) was started on
-those databases in the same scratch folder at 16:43 UTC; it had not ended at
-this commit.
+The functional step (``eco_repair.tcl``, twelve threads) then ran on those
+databases in the same scratch folder from 16:43 UTC, with CI beside it. Its
+repair gave the figures above again. Its detailed routing reached 11,096
+violations after the first pass (8776 in the release run, since the 900
+nets were now routed with it), and in its third pass it stopped again with
+``DRT-1231``, on ``u_config.u_vclk.count_overflow[30]/SI`` and
+``u_cluster.handoff_syy[249]/SI``. The nets without guides were therefore
+not the cause of the stops. The run was ended there, at 17:43 UTC, before
+its retries, because the session was ending.
 
 Run 18 has no repaired database, so it has no final database, views,
 sign-off verdict or own check results; the repair stage must run again from

@@ -146,7 +146,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   stage's last fallback routes every signal net again from the repaired
   guides: 0 violations, but 900 nets without wires, the clock and shift
   steps' new nets, which had no global routes (mended in 2bb26f0, checked
-  on run 18's databases, not yet through a full run). Until a run passes
+  on run 18's databases, not yet through a full run). With 2bb26f0, a rerun
+  of the functional step on run 18's databases stopped again with
+  `DRT-1231` in the third pass, so the stops have another cause, still
+  unknown. Until a run passes
   this stage, the classes that it repairs (clock slew, shift hold, functional hold, slew) have no figure
   after detailed routing.
 - Shift hold (run 14's sign-off: -71.8 ps at FF on synchronizer D inputs,
