@@ -1,7 +1,7 @@
 # repair on the routed design, before the threshold swaps of the ECO stage:
 # hold buffers at every corner and slew repair in func, placed among the
-# routed cells, and every net that this, the clock or the shift step changed
-# routed again. Threshold swaps alone leave what needs
+# routed cells; then every signal net is routed again in full from the
+# repaired global routing guides. Threshold swaps alone leave what needs
 # a buffer: run 16 ended its ECO with hold -6.2 ps at FF on 16 AHB data inputs
 # into u_config.u_ahb, and 9 pins over the slew limit, worst 341.0 ps.
 source flow/common.tcl
@@ -165,80 +165,30 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# access points for every pin in the repaired placement. In run 17 the
-# router, started on the repaired database without them, stopped in its
-# third pass with DRT-1231 on two scan pins of cells that the repair had not
-# touched (u_cluster.handoff_block[8]/SE, u_cluster.handoff_syy[249]/SI),
-# whose nets it had ripped up near a violation.
-pin_access
-proc route_repaired {reports route_iterations} {
-  detailed_route \
-    -output_drc $reports/eco_repair_drc.rpt \
-    -droute_end_iter $route_iterations \
-    -save_guide_updates \
-    -verbose 1
+# every signal net loses its wires and is routed again in full from the
+# repaired global routing guides, as in the routing stage. Routing only the
+# changed nets around the kept wires stopped in the router's third pass with
+# DRT-1231 (a scan input of a flip-flop that the repair had not changed,
+# found without an access point) once in run 17 and three times in run 18,
+# also after pin_access for every pin and after routing the named pins' nets
+# again; the cause is not known. The full route of the same repaired
+# database in run 18 passed every pass and ended with 0 violations.
+set all_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  dict set touched [$net getName] 1
+  incr all_nets
 }
-# should a pin still have no access point, the nets of the pins that the
-# router names lose their wires too, and the router runs once more
-# The router's messages are taken from the logger itself (a tee into a
-# string): the log file is not yet written out when the router stops, and in
-# the release run's first try the pins read from it came back empty.
-utl::teeStringBegin
-set route_failed [catch {route_repaired $reports $route_iterations} message]
-set route_messages [utl::teeStringEnd]
-if {$route_failed} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $route_messages]
-  set nets {}
-  foreach {match pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco repair: $pin of the router's message is not in the database"
-    }
-    set net [[$inst findITerm $mterm] getNet]
-    if {$net ne "NULL"} {
-      lappend nets $net
-    }
-  }
-  if {[llength $nets] == 0} {
-    error "eco repair: DRT-1231 without a pin in the router's messages"
-  }
-  foreach net [lsort -unique $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] 1
-  }
-  puts $summary "detailed routing stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins; their [llength [lsort -unique $nets]] nets routed again"
-  flush $summary
-  pin_access
-  # should the router stop once more, every signal net loses its wires and
-  # is routed again from the repaired global routing guides, as after the
-  # global routing stage
-  if {[catch {route_repaired $reports $route_iterations} message]} {
-    puts $summary "detailed routing stopped again ($message); every signal net routed again from its guides"
-    flush $summary
-    set all_nets 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-      }
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] 1
-      incr all_nets
-    }
-    puts $summary "wires destroyed on $all_nets nets"
-    flush $summary
-    pin_access
-    route_repaired $reports $route_iterations
-  }
-}
+puts $summary "wires removed from $all_nets nets; every signal net routed again from its guides"
+flush $summary
+detailed_route \
+  -output_drc $reports/eco_repair_drc.rpt \
+  -droute_end_iter $route_iterations \
+  -save_guide_updates \
+  -verbose 1
 set violations 0
 if {[file exists $reports/eco_repair_drc.rpt]} {
   set report [open $reports/eco_repair_drc.rpt]
