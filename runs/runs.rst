@@ -371,3 +371,48 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - router stopped three times (DRT-1231); full re-route 0 violations, 900 nets without wires, stage stopped
      - 161,086 instances after the repair
+   * - 19
+     - 5c9d510 (RTL c8a66d9), clean clone, release run
+     - global routing, repaired
+     - 11.1
+     - 0.0
+     - 10.0
+     - 0
+     - not run
+     - 159,938 instances
+   * - 19
+     - 5c9d510 (RTL c8a66d9), clean clone, release run
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 violations, 999,049 um
+     - 159,938 instances
+   * - 19
+     - 5c9d510 (RTL c8a66d9), clean clone, release run
+     - repair stage before its changes, extracted (worst of SS and FF, hold at FF)
+     - -27.3
+     - -0.513
+     - -11.6
+     - 0
+     - full route after the repair: 0 violations, 1,003,563 um
+     - 161,058 instances after the repair
+   * - 19
+     - 5c9d510 (RTL c8a66d9), clean clone, release run
+     - ECO stage, extracted, after 88 threshold swaps (setup at SS, hold at FF)
+     - -13.2
+     - -0.022
+     - -50.3
+     - 0
+     - 0
+     - 161,058 instances
+   * - 19
+     - 5c9d510 (RTL c8a66d9), clean clone, release run
+     - sign-off, final database (setup at SS, hold at FF)
+     - 1.5
+     - 0.0
+     - -50.3
+     - 0
+     - drc, lvs, routing pass
+     - 153,844 cells placed, 21,639 um2 of cells
