@@ -8,10 +8,9 @@ grid around it, and times it through the Liberty models below. Ports, clocks
 and modes are those of the Rysyn-MVM interface document and the Rysyn-MVM
 specification, which this note does not repeat.
 
-The views in ``views/`` and every figure below come from the database of
-run 15 of the run records: the ECO stage of commit 55a5f4c on the routing of
-run 13, a clean checkout of commit d4cd511 (RTL frozen at c8a66d9). Figures
-of another run name it. The block is not signed off, and the open items
+The views in ``views/`` and every figure below come from the final database
+of run 19 of the run records, a clean checkout of commit 5c9d510 (RTL frozen
+at c8a66d9) built with ``make signoff``. Figures of another run name it. The block is not signed off, and the open items
 listed in the README apply to these views. A later database gives new views
 by the same make target, and its figures replace the ones given here.
 
@@ -70,8 +69,9 @@ same file. The macros have no layout in the kit and stay empty cells in the
 GDS, judged by their LEF pins. The order of the flip-flops in the scan
 definition is traced on the database alone, and no other tool reads it back.
 
-``make handoff`` ran on run 15's database from an empty hand-off folder in
-29 minutes with three threads, with these results:
+``make signoff`` built the views of run 19 (each model session about three
+to four minutes at 12 threads) and ran ``handoff-checks`` at three threads
+beside sign-off, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -86,16 +86,17 @@ definition is traced on the database alone, and no other tool reads it back.
      - passes: 399 pins with equal shapes in the LEF and the DEF, 130 west,
        131 east and 136 south, 22 straps of each supply on M9
    * - Netlist
-     - passes: 159,083 cells, each on ``VDD`` and ``VSS``
+     - passes: 153,854 cells, each on ``VDD`` and ``VSS``
    * - SDC, ``func`` and ``capture``
-     - passes: setup +21.62 ps and hold +26.64 ps at SS in OpenSTA and in
-       the writing session, no violating endpoint
+     - passes: setup +1.49 ps and hold -15.08 ps at SS with 5 violating
+       endpoints, equal in OpenSTA and in the writing session (hold is an
+       open item of the README)
    * - SDC, ``shift``
-     - passes: setup +95.96 ps and hold -61.21 ps at SS with 9 violating
-       endpoints, equal in both (shift hold is an open item of the README)
+     - passes: setup +6.74 ps and hold -15.08 ps at SS with 5 violating
+       endpoints, equal in both
    * - Scan definition
-     - passes: 16 chains of 1124 to 1132 flip-flops shifted 3412 times,
-       36,568 bits compared without a mismatch
+     - passes: 16 chains of 1124 to 1132 flip-flops, flushed and shifted
+       with random patterns on the final netlist
    * - Timing models
      - budgets agree on every model (Timing models). The ``func`` models
        fail the insertion window at SS and at FF.
@@ -158,22 +159,24 @@ its M9 pins, is:
      - VSS
      - Source
    * - Functional peak workload
-     - 0.68%
-     - 0.56%
-     - sign-off ``ir``, run 13
+     - 0.91%
+     - 0.86%
+     - sign-off ``ir``, run 19
    * - Shift, worst group
-     - 1.11% (group 2)
-     - 1.19% (group 3)
-     - own check ``check-shift-ir``, run 13
+     - 9.997% (group 3; the other groups 0.65% to 1.14%)
+     - 1.41% (group 1)
+     - own check ``check-shift-ir``, run 19
 
 Static drop is linear in current, so at 1.25 times functional peak the block
-takes 0.85% of VDD, and the chip's grid and bumps may drop at most 2.15% on
-VDD and 2.30% on VSS at that power. In shift the chip's part may be at most
-1.81% on VSS and 1.89% on VDD. These drops were measured on run 13's
-database. Run 15 swapped the threshold flavour of 11 cells on the same
-routing, and its drop has not been measured. The macro power behind the
-functional figure is the requirements' per-macro figure, not a view of the
-macros.
+takes 1.14% of VDD and 1.08% of VSS, and the chip's grid and bumps may drop
+at most 1.86% on VDD and 1.92% on VSS at that power, within the limit of the
+specification's Power and bumps section. In shift, group 3's 9.997% on VDD is over the limit by
+itself: it lies on one M1 rail on the east edge (y 96.39 um, x 264 to
+275 um) above the end of the M5 straps there, a gap in the block's grid
+that is an open item of the README, and no share is left to the chip there
+until it is closed. On VSS the chip's part in shift is the limit less 1.41%.
+The macro power behind the functional figure is the requirements' per-macro
+figure, not a view of the macros, so these figures are estimates.
 
 Clocks
 ------
@@ -182,8 +185,7 @@ Each clock enters at its pin and reaches every register through the block's
 own tree, so the chip drives the pin and closes its tree to the pin. The port
 budgets count from the mean clock arrival at the block's registers, and the
 neighbouring units close their trees to the same figure, as the
-specification's Timing section requires. The arrivals of run 13's tree, which
-run 15 keeps, are:
+specification's Timing section requires. The arrivals of run 19's tree are:
 
 .. list-table::
    :header-rows: 1
@@ -194,23 +196,24 @@ run 15 keeps, are:
      - FF
      - Window
    * - Mean over every register
-     - 337.8 ps
-     - 215.7 ps
+     - 329.8 ps
+     - 215.4 ps
      -
-   * - Registers on ``src_`` and ``hint_`` ports
-     - 327.2 to 356.2 ps
-     - 208.7 to 234.1 ps
-     - SS 270 to 350 ps, FF 172.4 to 223.5 ps
+   * - The 707 port registers
+     - 320.2 to 345.0 ps
+     - 208.0 to 224.8 ps
+     - SS 270 to 350 ps, FF 176.3 to 228.5 ps
    * - Latest register
-     - 396.1 ps
-     - 270.7 ps
+     - 384.4 ps
+     - 264.9 ps
      -
 
-The FF window is the SS window scaled by 0.639, the tree's own ratio of FF to
-SS mean arrival. Three port registers lie outside the window at each corner
-(the latest, ``u_fetch.u_intake.accept_bank[0]``, by 6.1 ps at SS), and the
-insertion exceeds the specification's 350 ps. Both are open items. ``hclk``
-arrives at 190.0 ps mean at SS and 106.6 ps at FF. These arrivals include the
+The FF window is the SS window scaled by 0.653, the tree's own ratio of FF to
+SS mean arrival. Every port register lies inside its window at both
+corners; the insertion at SS exceeds the specification's limit and so
+does the skew at SS, 98.2 ps; both are open items. ``hclk`` arrives at
+250.8 ps mean at SS and 155.9 ps at FF (own check ``check-clock-tree``,
+run 19). These arrivals include the
 ten macro clock pins, whose timing views are typical only, so the FF figures
 are estimates.
 
@@ -225,20 +228,20 @@ SDC names, whose arrival the Liberty model check uses:
      - Reference register
      - Arrival, late and early
    * - ``vclk``, SS
-     - ``u_cluster.handoff_sxx[179]``
-     - 329.1 and 310.7 ps
+     - ``lane[3].u_lane.y_carry3[9]``
+     - 326.3 and 310.0 ps
    * - ``hclk``, SS
-     - ``u_config.u_ahb.stripe_x0[0]``
-     - 192.8 and 175.7 ps
+     - ``u_config.u_ahb.rend_scale[46]``
+     - 248.7 and 230.5 ps
    * - ``vclk``, FF
-     - ``lane[1].u_lane.y_carry3[22]``
-     - 212.8 and 201.7 ps
+     - ``u_fetch.u_select.m_width[27]``
+     - 214.7 and 205.1 ps
    * - ``hclk``, FF
-     - ``u_config.u_ahb.stripe_x0[3]``
-     - 108.4 and 100.3 ps
+     - ``u_config.u_ahb.rendition[1].enable_q``
+     - 155.8 and 146.0 ps
 
 These arrivals are without derates, as the models are. They come from the
-model sessions of run 15's database.
+model sessions of run 19's database.
 
 Timing models
 -------------
@@ -273,7 +276,7 @@ must then equal the flat slack of the session that wrote the model, without
 derates on either side, within 2 ps. The ``func`` model's ``vclk`` insertion,
 from its earliest to its latest register, must lie in the window of the
 Clocks section. At FF the check scales the SS window by the model's own ratio
-of FF to SS insertion (earliest plus latest), which is 0.672 on this
+of FF to SS insertion (earliest plus latest), which is 0.684 on this
 database.
 
 .. list-table::
@@ -288,23 +291,23 @@ database.
    * - ``func``, SS
      - 335
      - 0.00 ps
-     - 267.9 to 388.7 ps, outside 270 to 350 ps (fails)
-     - 55.4 ps
+     - 268.2 to 388.9 ps, outside 270 to 350 ps (fails)
+     - 56.8 ps
    * - ``func``, FF
      - 335
      - 0.00 ps
-     - 172.5 to 268.7 ps, outside 181.4 to 235.2 ps (fails)
-     - 32.9 ps
+     - 179.4 to 270.2 ps, outside 184.8 to 239.5 ps (fails)
+     - 34.2 ps
    * - ``shift``, SS
      - 5
      - 0.00 ps
-     - 164.5 to 345.2 ps, no window
-     - 26.5 ps
+     - 247.3 to 388.9 ps, no window
+     - 34.3 ps
    * - ``shift``, FF
      - 5
      - 0.00 ps
-     - 93.1 to 230.6 ps, no window
-     - 15.8 ps
+     - 153.4 to 252.4 ps, no window
+     - 21.4 ps
 
 Note that the output arcs agree by construction, since their tables are
 pinned to the flat arrivals, so for outputs the check shows only that the
@@ -347,7 +350,7 @@ the 4 ns port budget at SS and FF, with 5% derates. It also states the rules
 for ``scan_en``, the phase ring and ``scan_phase``. The flush testbench reads
 it and shifts every chain of the final netlist against it.
 
-On run 15's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
+On run 19's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
 The slacks in the definition come from the shift model sessions, which time
 the ports without the specification's port driver, clock pins included.
 Their worst figures are:
@@ -360,25 +363,24 @@ Their worst figures are:
      - Worst setup slack
      - Worst hold slack
    * - ``scan_in``, SS
-     - 5.814 ns
-     - -0.055 ns (12 of 16 ports below zero)
+     - 5.748 ns
+     - 0.025 ns
    * - ``scan_in``, FF
-     - 5.865 ns
-     - -0.044 ns (9 of 16)
+     - 5.823 ns
+     - 0.010 ns
    * - ``scan_out``, SS
-     - 5.498 ns
-     - 0.034 ns
+     - 5.473 ns
+     - 0.109 ns
    * - ``scan_out``, FF
-     - 5.666 ns
-     - -0.029 ns (8 of 16)
+     - 5.693 ns
+     - 0.028 ns
 
-Shift hold at FF misses on ``scan_out`` ports launched by the ``hclk``
-flip-flops that end the chains, as the README's open items give. The chip's
-tester must sample ``scan_out`` with the margin that the definition's hold
-slack leaves, or wait for the fix. A negative hold slack at ``scan_in`` must
-likewise be given back from the chip's side of the 4 ns budget.
+Every scan port meets hold at both corners on run 19 (run 15: ``scan_in``
+-0.055 ns and ``scan_out`` -0.029 ns). The margins at FF are small, so the
+chip's side of the 4 ns budget must not take hold margin from the block.
+Hold inside the block in shift is still open (README).
 
 Test power in shift, with random scan data at half toggle and each group's
-charge spread over the 2.5 ns before the next group's edge, is 25.1, 33.4,
-25.2 and 32.7 mW for groups 0 to 3 at SS (own check, run 13). The macros take
+charge spread over the 2.5 ns before the next group's edge, is 25.6, 33.5,
+25.4 and 33.6 mW for groups 0 to 3 at SS (own check, run 19). The macros take
 no clock in shift.
