@@ -171,9 +171,10 @@ Static drop is linear in current, so at 1.25 times functional peak the block
 takes 1.14% of VDD and 1.08% of VSS, and the chip's grid and bumps may drop
 at most 1.86% on VDD and 1.92% on VSS at that power, within the limit of the
 specification's Power and bumps section. In shift, group 3's 9.997% on VDD is over the limit by
-itself: it lies on one M1 rail on the east edge (y 96.39 um, x 264 to
-275 um) above the end of the M5 straps there, a gap in the block's grid
-that is an open item of the README, and no share is left to the chip there
+itself: it lies on the rail just above queue macro 1 on the east
+edge (y 96.39 um, x 264 to 275 um), which has no via to the block's M5
+straps east of x 234.8 um, a gap in the block's grid that is an open item
+of the README, and no share is left to the chip there
 until it is closed. On VSS the chip's part in shift is the limit less 1.41%.
 The macro power behind the functional figure is the requirements' per-macro
 figure, not a view of the macros, so these figures are estimates.

@@ -204,11 +204,16 @@ Own checks, on the final files:
   384.4 ps at ``u_cluster.slot[4].carry[118]`` (mean 329.8 ps) and skew
   98.2 ps; ``hclk`` and the 707 port registers pass at both corners.
 - ``check-shift-ir``: group 3 on VDD 9.997% against 3%; the others 0.65% to
-  1.41%. The lowest 90 nodes lie on one M1 rail at y 96.39 um from x 264
-  to 275 um on the east edge; the M5 straps above those columns end at
-  y 94.08 um. The rail carries current only when group 3's cells there
-  switch (a MAJx2 at x 263.8 um among fillers), which is why one group
-  alone shows it. The grid stage must cover those rows.
+  1.41%. The lowest 90 nodes lie on the VDD rail at y 96.39 um from x 264
+  to 275 um, the first rail above queue macro 1 (top at 94.32 um). A query
+  of the final database finds the rail's easternmost via stack to M5 at
+  x 234.8 um: the core grid's M5 straps in the channel above the macro
+  start at y 96.372 um, 9 nm under the rail, which leaves no room for a
+  via, and the macro grid's straps end at 94.08 um. So 40 um of an 18 nm
+  rail is fed from its west end. The rail carries current only when group
+  3's cells there switch (a MAJx2 at x 263.8 um among fillers), which is
+  why one group alone shows it. The grid stage must give that rail its
+  vias.
 - ``handoff-checks``: fails on the insertion window alone (above).
 
 CI on a clean clone of 5c9d510 with an empty home folder exited 0 after

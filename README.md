@@ -89,7 +89,7 @@ views only, so every timing figure that involves them is an estimate.
 | Scan chains | 16, within 5%, four a group | 16 of 1124 to 1132 flip-flops (0.7% apart), the 559 `hclk` flip-flops last in their chains | run 13, d4cd511 |
 | SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 0 of 153,844 final cells (113,264 RVT, 40,580 LVT) | run 19, 5c9d510 |
 | Utilization | 54% at the start | 54.0% at the start; 48.9% of the free core and 58.1% of the core with macros in the final database | run 19, 5c9d510 |
-| Static IR drop in shift, own check | at most 3% per rail | FAIL: group 3 on VDD 9.997%, at one M1 rail on the east edge (y 96.39 um, x 264 to 275 um) above the end of the M5 straps there; groups 0 to 2 and group 3 on VSS 0.65% to 1.41% (run 13: 1.19% worst) | run 19, 5c9d510 |
+| Static IR drop in shift, own check | at most 3% per rail | FAIL: group 3 on VDD 9.997%, on the rail at y 96.39 um above queue macro 1, which has no via to M5 east of x 234.8 um; groups 0 to 2 and group 3 on VSS 0.65% to 1.41% (run 13: 1.19% worst) | run 19, 5c9d510 |
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 19, 5c9d510 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 19, 5c9d510 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist, SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (268.2 to 388.9 ps at SS, 179.4 to 270.2 ps at FF) lies outside the neighbours' windows | run 19, 5c9d510 |
@@ -157,11 +157,13 @@ Open, each with its figure in `signoff/pending`:
   the SE pins of the shift gates of `u_cluster.slot[7]` and `slot[3]` on
   `scan_en`'s tree (run 14: 218 pins, worst 391.3 ps).
 - Static IR drop in shift (own check): group 3 on VDD 9.997% against 3% in
-  run 19, at one M1 rail on the east edge (y 96.39 um, x 264 to 275 um, 90
-  nodes under 0.61 V), above the point where the M5 straps there end at
-  y 94.08 um; the other groups and rails read 0.65% to 1.41%. A gap in the
-  grid beside the east macros; the grid stage must cover those rows. Not
-  yet done.
+  run 19, on the VDD rail at y 96.39 um from x 264 to 275 um (90 nodes
+  under 0.61 V), the first rail above queue macro 1, whose top is at
+  94.32 um. East of x 234.8 um that rail has no via to M5: the core grid's
+  M5 straps in the channel start at 96.372 um, 9 nm under the rail, and
+  the macro grid's straps end at 94.08 um, so 40 um of rail is fed from
+  its west end alone. The other groups and rails read 0.65% to 1.41%. The
+  grid stage must give that rail its vias. Not yet done.
 - Repair stage run time: routing the repaired design in full costs 46
   minutes of its 63 (run 19), since routing only the changed nets stopped with
   `DRT-1231` in runs 17 and 18 (a scan input of an unchanged flip-flop
