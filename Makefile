@@ -276,8 +276,9 @@ check-floorplan: $(BUILD)/4_place.odb
 	$(STAGE_ENV) ODB=$(BUILD)/4_place.odb SETTINGS=flow/settings.tcl \
 	  $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
 
-# the check must refuse a settings file with signals above M7 and a database
-# with one bank turned the wrong way
+# the check must refuse a settings file with signals above M7, a database
+# with one bank turned the wrong way, a core off the fixed outline and a rail
+# without its vias to the straps
 check-floorplan-selftest: $(BUILD)/4_place.odb
 	@mkdir -p $(BUILD)/selftest
 	sed 's/^set signal_layers .*/set signal_layers {M2 M8}/' flow/settings.tcl > $(BUILD)/selftest/settings.tcl
@@ -296,7 +297,13 @@ check-floorplan-selftest: $(BUILD)/4_place.odb
 	  $(OPENROAD) -log $(BUILD)/selftest/outline.log scripts/check_floorplan.tcl \
 	  && { echo "error: a core off the fixed outline was accepted"; exit 1; } || true
 	grep -q "FAIL outline" $(BUILD)/selftest/outline.log
-	@echo "check-floorplan refused its three bad inputs"
+	$(STAGE_ENV) ODB=$(BUILD)/4_place.odb OUT=$(BUILD)/selftest/rail.odb \
+	  $(OPENROAD) -log $(BUILD)/selftest/rail_cut.log tests/cases/rail_vias_removed.tcl
+	$(STAGE_ENV) ODB=$(BUILD)/selftest/rail.odb SETTINGS=flow/settings.tcl \
+	  $(OPENROAD) -log $(BUILD)/selftest/rail.log scripts/check_floorplan.tcl \
+	  && { echo "error: a rail without vias was accepted"; exit 1; } || true
+	grep -q "FAIL rail vias" $(BUILD)/selftest/rail.log
+	@echo "check-floorplan refused its four bad inputs"
 
 # own checks of the targets that sign-off does not measure
 

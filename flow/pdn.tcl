@@ -42,8 +42,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# every SRAM's M4 supply pins joined by M5 straps
-define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+# every SRAM's M4 supply pins joined by M5 straps. The core grid stops at
+# the macro grid's halo; with the full halo above and below a macro, the
+# core's M5 straps began 9 nm under the first rail past it, pdngen removed
+# that rail's M2 to M5 vias (PDN-0195, 98 vias), and in run 19 the rail
+# above queue macro 1 reached the grid only 40 um to its west, which gave
+# 9.997% shift IR drop in group 3 on VDD. The halo is 0.2 um shorter above
+# and below (left, bottom, right, top), so the straps cover those rails.
+set pdn_halo [list $macro_halo [expr {$macro_halo - 0.2}] $macro_halo [expr {$macro_halo - 0.2}]]
+define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo $pdn_halo -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -238,6 +238,61 @@ foreach count $groups {
 result scan [expr {[llength $scan_problems] == 0}] \
   [expr {[llength $scan_problems] ? "[llength $scan_problems] problems, first [lindex $scan_problems 0]" : "$scan_flops scan flip-flops, groups [join $groups /] ([join $shares /]), $exempt exempt; chains not stitched yet"}]
 
+# supply rails: every point of every M2 rail lies within two M5 strap
+# pitches (10.8 um) of a via stack to the straps; in run 19 two VDD rails
+# above the queue macros reached the grid only 40.8 um away
+set rail_reach_limit [expr {2 * 5.4 * $dbu}]
+set rail_count 0
+set far_rails {}
+foreach netname {VDD VSS} {
+  set net [$block findNet $netname]
+  set rails {}
+  set vias [dict create]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        set via_name [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+        if {[string match VIA23* $via_name]} {
+          dict lappend vias [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getDY] < [$box getDX]} {
+        lappend rails [list [$box xMin] [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  foreach rail $rails {
+    lassign $rail x0 x1 y
+    incr rail_count
+    set xs {}
+    if {[dict exists $vias $y]} {
+      foreach x [dict get $vias $y] {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend xs $x
+        }
+      }
+    }
+    set xs [lsort -integer $xs]
+    if {[llength $xs] == 0} {
+      lappend far_rails [list [expr {$x1 - $x0}] $netname $y]
+      continue
+    }
+    set reach [expr {max([lindex $xs 0] - $x0, $x1 - [lindex $xs end])}]
+    for {set i 1} {$i < [llength $xs]} {incr i} {
+      set reach [expr {max($reach, ([lindex $xs $i] - [lindex $xs $i-1]) / 2)}]
+    }
+    if {$reach > $rail_reach_limit} {
+      lappend far_rails [list $reach $netname $y]
+    }
+  }
+}
+set far_rails [lsort -integer -index 0 -decreasing $far_rails]
+result "rail vias" [expr {$rail_count > 0 && [llength $far_rails] == 0}] \
+  [expr {$rail_count == 0 ? "no M2 rail found" : [llength $far_rails] ?
+    [format "%d of %d rails reach a via only after more than 10.8 um, worst %s at y %.3f um, %.1f um" \
+      [llength $far_rails] $rail_count [lindex $far_rails 0 1] [microns [lindex $far_rails 0 2]] [microns [lindex $far_rails 0 0]]] :
+    "$rail_count M2 rails, each within 10.8 um of a via stack to M5"}]
+
 # threshold voltage mix: SLVT at most a quarter of the cells
 set cells 0
 set slvt 0
