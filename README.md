@@ -162,8 +162,12 @@ Open, each with its figure in `signoff/pending`:
   94.32 um. East of x 234.8 um that rail has no via to M5: the core grid's
   M5 straps in the channel start at 96.372 um, 9 nm under the rail, and
   the macro grid's straps end at 94.08 um, so 40 um of rail is fed from
-  its west end alone. The other groups and rails read 0.65% to 1.41%. The
-  grid stage must give that rail its vias. Not yet done.
+  its west end alone; pdngen had removed 98 such vias (PDN-0195). The
+  other groups and rails read 0.65% to 1.41%. Commit 7db3c69 shortens the
+  macro grid's halo by 0.2 um above and below, so that the core's straps
+  cover those rails: on its grid every M2 rail lies within 5.45 um of a via
+  stack (40.8 um before), and `check-floorplan` now fails on a rail more
+  than 10.8 um from one. No run has yet measured the drop with it.
 - Repair stage run time: routing the repaired design in full costs 46
   minutes of its 63 (run 19), since routing only the changed nets stopped with
   `DRT-1231` in runs 17 and 18 (a scan input of an unchanged flip-flop
