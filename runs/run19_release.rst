@@ -219,6 +219,34 @@ Own checks, on the final files:
 CI on a clean clone of 5c9d510 with an empty home folder exited 0 after
 2162 s, beside this sign-off.
 
+Where the clock gates' slew shows
+---------------------------------
+
+To judge whether the gate sizing can move to the tree stage, the worst
+register clock slew behind each of the 1069 clock gates was timed at SS on
+run 19's databases, in the clock step's own way (a scratch script, not
+committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, parasitics
+     - Gates over 66 ps at SS
+     - Worst
+   * - ``6_cts.odb``, placement estimate
+     - 192
+     - 164.2 ps
+   * - ``7_groute.odb``, global routes
+     - 266
+     - 172.8 ps
+   * - ``8_route.odb``, extracted (the clock step's report)
+     - 217
+     - 171.5 ps
+
+The tree stage already sees most of the gates and nearly the worst slew, so
+sizing and cloning there, before balancing, is founded; the margin it needs
+to reach the routed figure is to be set from this table.
+
 What run 19 leaves open
 -----------------------
 

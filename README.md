@@ -142,7 +142,10 @@ Open, each with its figure in `signoff/pending`:
   ICGx5 to ICGx8DC, adds 48.4 + 40.5 ps at FF against 18.1 + 11.8 ps at
   the launching one). The cause is where the clock step sits: gate sizing
   and cloning belong in the tree stage, before global routing, so that every
-  later repair times the tree that is routed. Not yet done.
+  later repair times the tree that is routed. Run 19's tree-stage database
+  already shows 192 gates over the step's 66 ps target at SS on placement
+  parasitics (worst 164.2 ps; routed: 217, worst 171.5 ps), so the step can
+  work there. Not yet done.
 - Clock slew (sign-off `clocks`): 465 of 18,050 clock pins over 60 ps at TT,
   worst 130.1 ps at `u_cluster.handoff_sx[239]` (run 16 without the clock
   step: 1003, worst 108.4 ps). Same cause and same next step as hold.
