@@ -93,7 +93,7 @@ views only, so every timing figure that involves them is an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 19, 5c9d510 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 19, 5c9d510 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist, SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (268.2 to 388.9 ps at SS, 179.4 to 270.2 ps at FF) lies outside the neighbours' windows | run 19, 5c9d510 |
-| CI | under 180 minutes, aim 20 | 36 min 2 s, exit 0, on a clean clone of 5c9d510 with an empty home folder and run 19's sign-off beside it; 34 min 7 s at c97bacf | commits 5c9d510 and c97bacf |
+| CI | under 180 minutes, aim 20 | 29 min 23 s, exit 0, on a clean clone of 7db3c69 (the grid change and rail check) with an empty home folder; 36 min 2 s at 5c9d510 with run 19's sign-off beside it | commits 7db3c69 and 5c9d510 |
 
 ## Sign-off
 
@@ -200,9 +200,9 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit 5c9d510 ran `.ci/run` in 36 min 2 s, exit 0, with an empty home
-folder and run 19's sign-off beside it; one of c97bacf in 34 min 7 s and one
-of 93d510e in 26 min 52 s, each exit 0 with a flow run beside it. Each
+of commit 7db3c69 ran `.ci/run` in 29 min 23 s, exit 0, with an empty home
+folder; one of 5c9d510 in 36 min 2 s with run 19's sign-off beside it. Later
+commits change documents only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
