@@ -187,7 +187,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.md5 | $(LIBS)
 # slew and hold buffers in func at both corners, placed among the routed
 # cells, with every signal net then routed again in full; then setup and hold by
 # threshold swaps that keep the wires
-$(BUILD)/8_repair.md5: $(BUILD)/8_route.odb flow/extract.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_repair.tcl \
+$(BUILD)/8_repair.md5: $(BUILD)/8_route.odb flow/extract.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_repair.tcl \
   constraints/shift.sdc $(ROUTE_SETTINGS) FORCE
 	$(stamp)
 

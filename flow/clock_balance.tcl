@@ -216,3 +216,194 @@ proc split_spread_gates {clock span smallest largest} {
   }
   return $added
 }
+
+# worst slew at the inputs that a database net drives, the worst of the
+# corners loaded; the database's names carry the escapes that the timer's
+# patterns need
+proc worst_sink_slew {net} {
+  set worst 0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    foreach slew [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+proc gate_output {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$inst getName] drives no net"
+  }
+  return $net
+}
+
+# the worst slew at the inputs that any clock gate drives
+proc worst_gate_slew {} {
+  set worst 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set worst [expr {max($worst, [worst_sink_slew [gate_output $inst]])}]
+    }
+  }
+  return $worst
+}
+
+# each clock gate whose direct loads see more slew than target: sized up to
+# the smallest of sizes that meets it, and where the largest is not enough,
+# cloned: the clone takes the half of the loads on the far side of the gate,
+# split at the median along the longer side of their box, and sits at their
+# centre. A clone keeps the wrapper's gate name up to its shift group, which
+# the shift constraints select the gates by. Lines go to summary; returns
+# {gates over, worst slew, sized, cloned}. The caller gives the parasitics;
+# a clone's new net has none until they are estimated or extracted again.
+proc repair_gate_slew {target sizes summary} {
+  set block [ord::get_db_block]
+  set gates {}
+  set worst_before 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set slew [worst_sink_slew [gate_output $inst]]
+    set worst_before [expr {max($worst_before, $slew)}]
+    if {$slew > $target} {
+      lappend gates [list $inst $slew]
+    }
+  }
+  if {$worst_before == 0} {
+    error "clock gate slew: no slew was read"
+  }
+  set sized 0
+  set cloned 0
+  foreach entry $gates {
+    lassign $entry inst slew_before
+    set name [$inst getName]
+    set net [gate_output $inst]
+    set master_before [[$inst getMaster] getName]
+    set start [lsearch -exact $sizes $master_before]
+    set slew $slew_before
+    set larger [lrange $sizes [expr {$start + 1}] end]
+    foreach size $larger {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      set slew [worst_sink_slew $net]
+      if {$slew <= $target} {
+        break
+      }
+    }
+    if {[llength $larger] > 0} {
+      incr sized
+    }
+    set line [format "%s %s %.1f ps -> %s %.1f ps" $name $master_before $slew_before [[$inst getMaster] getName] $slew]
+    if {$slew > $target} {
+      if {![regexp {^(.*)(\.[a-z0-9_]+\.u_icg)$} $name -> prefix suffix]} {
+        if {[string match *shift_g* $name]} {
+          error "clock gate $name is not named as a wrapper's gate"
+        }
+        set prefix $name
+        set suffix ""
+      }
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
+        }
+      }
+      if {[llength $sinks] < 2} {
+        puts $summary "$line, one load: not cloned"
+        continue
+      }
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                      >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      set gate_position [lindex [$inst getLocation] [expr {$axis - 1}]]
+      set median [lindex [lindex $sorted $half] $axis]
+      if {$gate_position < $median} {
+        set moved [lrange $sorted $half end]
+      } else {
+        set moved [lrange $sorted 0 [expr {$half - 1}]]
+      }
+      while {[$block findInst "${prefix}_clone$::gate_clone_index$suffix"] ne "NULL"} {
+        incr ::gate_clone_index
+      }
+      set clone_name "${prefix}_clone$::gate_clone_index$suffix"
+      set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
+      set clone_net [odb::dbNet_create $block "[$net getName]_clone$::gate_clone_index"]
+      incr ::gate_clone_index
+      $clone_net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        set pin_net [[$inst findITerm $pin] getNet]
+        if {$pin_net eq "NULL"} {
+          error "clock gate $name/$pin is not connected"
+        }
+        [$clone findITerm $pin] connect $pin_net
+      }
+      [$clone findITerm GCLK] connect $clone_net
+      set sum_x 0
+      set sum_y 0
+      foreach sink $moved {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $clone_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+      $clone setPlacementStatus PLACED
+      # the gate moves to the centre of the loads it keeps
+      set sum_x 0
+      set sum_y 0
+      set kept 0
+      foreach sink $sorted {
+        if {[lsearch -exact $moved $sink] < 0} {
+          incr sum_x [lindex $sink 1]
+          incr sum_y [lindex $sink 2]
+          incr kept
+        }
+      }
+      $inst setLocation [expr {$sum_x / $kept}] [expr {$sum_y / $kept}]
+      incr cloned
+      append line ", cloned as $clone_name with [llength $moved] of [llength $sinks] loads"
+    }
+    puts $summary $line
+    flush $summary
+  }
+  return [list [llength $gates] $worst_before $sized $cloned]
+}
+set ::gate_clone_index 0
+
+# with the shift constraints read: every clock gate named for a shift group
+# carries that group's generated clock at its output. The constraints select
+# the gates by name, and run 19's routed clock step named 32 clones outside
+# that pattern, so that their registers were timed on vclk in shift.
+proc check_shift_gate_clocks {} {
+  set checked 0
+  set missing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name [$inst getName]
+    if {![regexp {\.shift_g([0-9]+)\.} $name -> group]} continue
+    set pin [get_pins -of_objects [get_cells $name] -filter "lib_pin_name==GCLK"]
+    set clocks {}
+    foreach clock [get_property $pin clocks] {
+      lappend clocks [get_name $clock]
+    }
+    if {[lsearch -exact $clocks shift_g$group] < 0} {
+      lappend missing "$name ($clocks)"
+    }
+    incr checked
+  }
+  if {$checked == 0} {
+    error "shift gate clocks: no gate named for a shift group"
+  }
+  if {[llength $missing]} {
+    error "shift gate clocks: [llength $missing] of $checked gates without their group's clock: [lrange $missing 0 4]"
+  }
+  puts "shift gate clocks: all $checked gates carry their group's clock"
+  return $checked
+}

@@ -17,9 +17,9 @@
 # of 66 ps at SS keeps TT under 55 ps at the highest ratio.
 source flow/common.tcl
 source flow/route_settings.tcl
+source flow/clock_balance.tcl
 
 set clock_slew_target_ss 66
-set gate_sizes {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 
 if {![info exists ::env(ECO_SPEF)]} {
   error "eco clock: ECO_SPEF is not set"
@@ -46,130 +46,12 @@ global_route -start_incremental
 set block [ord::get_db_block]
 set summary [open $reports/eco_clock.txt w]
 
-# the database's names carry the escapes that the timer's patterns need
-proc worst_sink_slew {net} {
-  set worst 0
-  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    foreach slew [list [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]] {
-      if {$slew > $worst} {
-        set worst $slew
-      }
-    }
-  }
-  return $worst
-}
-proc gate_output {inst} {
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    error "eco clock: [$inst getName] drives no net"
-  }
-  return $net
-}
-
-# every clock gate, with the worst slew at its registers
-set gates {}
-set worst_before 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set slew [worst_sink_slew [gate_output $inst]]
-  set worst_before [expr {max($worst_before, $slew)}]
-  if {$slew > $clock_slew_target_ss} {
-    lappend gates [list $inst $slew]
-  }
-}
-puts $summary [format "clock gates over %.0f ps at SS: %d, worst %.1f ps" $clock_slew_target_ss [llength $gates] $worst_before]
-if {[llength $gates] == 0 && $worst_before == 0} {
-  error "eco clock: no clock gate slew was read"
-}
-
-# the database edits reach the timer through its callbacks
-set sized 0
-set cloned 0
-set clone_index 0
-foreach entry $gates {
-  lassign $entry inst slew_before
-  set name [$inst getName]
-  set net [gate_output $inst]
-  set master_before [[$inst getMaster] getName]
-  # the smallest larger gate that meets the target, else the largest
-  set start [lsearch -exact $gate_sizes $master_before]
-  set slew $slew_before
-  set larger [lrange $gate_sizes [expr {$start + 1}] end]
-  foreach size $larger {
-    $inst swapMaster [[ord::get_db] findMaster $size]
-    set slew [worst_sink_slew $net]
-    if {$slew <= $clock_slew_target_ss} {
-      break
-    }
-  }
-  if {[llength $larger] > 0} {
-    incr sized
-  }
-  set line [format "%s %s %.1f ps -> %s %.1f ps" $name $master_before $slew_before [[$inst getMaster] getName] $slew]
-  if {$slew > $clock_slew_target_ss} {
-    # clone: the registers are split at the median along the longer side of
-    # their box, and the half on the far side from the gate moves to the
-    # clone, placed at their centre
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks [list $iterm {*}[[$iterm getInst] getLocation]]
-      }
-    }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
-    set gate_position [lindex [$inst getLocation] [expr {$axis - 1}]]
-    set median [lindex [lindex $sorted $half] $axis]
-    if {$gate_position < $median} {
-      set moved [lrange $sorted $half end]
-    } else {
-      set moved [lrange $sorted 0 [expr {$half - 1}]]
-    }
-    set clone [odb::dbInst_create $block [$inst getMaster] "${name}_eco_clone$clone_index"]
-    set clone_net [odb::dbNet_create $block "[$net getName]_eco_clone$clone_index"]
-    incr clone_index
-    $clone_net setSigType CLOCK
-    foreach pin {CLK ENA SE} {
-      set pin_net [[$inst findITerm $pin] getNet]
-      if {$pin_net eq "NULL"} {
-        error "eco clock: $name/$pin is not connected"
-      }
-      [$clone findITerm $pin] connect $pin_net
-    }
-    [$clone findITerm GCLK] connect $clone_net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $moved {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $clone_net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
-    $clone setPlacementStatus PLACED
-    incr cloned
-    append line ", cloned with [llength $moved] of [llength $sinks] registers"
-  }
-  puts $summary $line
-  flush $summary
-}
+puts $summary "target $clock_slew_target_ss ps at SS on the routed parasitics"
+lassign [repair_gate_slew $clock_slew_target_ss $gate_sizes $summary] over worst sized cloned
+puts $summary [format "clock gates over %.0f ps at SS: %d, worst %.1f ps" $clock_slew_target_ss $over $worst]
 puts $summary "gates sized up $sized, cloned $cloned"
-
 # the clones' nets have no parasitics until they are routed
-set worst_after 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set worst_after [expr {max($worst_after, [worst_sink_slew [gate_output $inst]])}]
-  }
-}
-puts $summary [format "worst clock gate slew at SS after: %.1f ps (new nets without parasitics)" $worst_after]
+puts $summary [format "worst clock gate slew at SS after: %.1f ps (new nets without parasitics)" [worst_gate_slew]]
 close $summary
 
 # the resized gates and the clones are legalized among the routed cells,

@@ -6,6 +6,7 @@
 # routes every net that they touched.
 source flow/common.tcl
 source flow/route_settings.tcl
+source flow/clock_balance.tcl
 
 if {![info exists ::env(ECO_SPEF)]} {
   error "eco shift: ECO_SPEF is not set"
@@ -16,6 +17,7 @@ read_libraries
 set ::clock_tree_built 1
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
+check_shift_gate_clocks
 
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

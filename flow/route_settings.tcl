@@ -12,6 +12,14 @@ set gate_split_span 40
 set gate_split_smallest 12
 set gate_split_largest 24
 set leaf_direct_limit 24
+# clock gate sizes, smallest first, for the gate slew steps at the tree stage
+# and after routing
+set gate_sizes {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# the tree stage's target for the slew at a gate's direct loads at SS, on
+# placement parasitics: below the routed step's 66 ps, since run 19 counted
+# 192 gates over 66 ps at the tree stage, 266 at global routing and 217
+# routed, so that the routed step has little left to change
+set tree_gate_slew_target_ss 56
 set clock_port_buffer BUFx24_ASAP7_75t_R
 # the port buffer's cell stays out of the trunk's list, since the tree
 # builder skips a net whose driver is one of its own buffers (CTS-0105)

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/route_settings.tcl
+source flow/clock_balance.tcl
 
 # one corner a session: with both loaded, the shift groups' generated clocks
 # took the slow corner's latency up to their gates at the fast corner too, and
@@ -11,6 +12,7 @@ read_libraries
 set ::clock_tree_built 1
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
+check_shift_gate_clocks
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
