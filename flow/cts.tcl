@@ -54,26 +54,6 @@ if {[llength $gated_nets]} {
     -dont_use_dummy_load
 }
 
-# gate slew at the tree stage
-# each gate over the target at its direct loads is sized up or cloned here,
-# before the trunks and the balancing, so that both see the final gates.
-# Run 19 sized them only after routing, after the balancing and the hold
-# repair: the resized capture gates added up to 48 ps of clock delay at FF
-# that no repair had timed, and hold ended at -50.3 ps at FF. A second
-# round takes the clones, whose nets have no parasitics in the first.
-set gate_slew [open $reports/cts_gate_slew.txt w]
-puts $gate_slew "target $tree_gate_slew_target_ss ps at SS on placement parasitics"
-foreach round {1 2} {
-  estimate_parasitics -placement
-  lassign [repair_gate_slew $tree_gate_slew_target_ss $gate_sizes $gate_slew] over worst sized cloned
-  puts $gate_slew [format "round %d: %d gates over, worst %.1f ps; %d sized up, %d cloned" $round $over $worst $sized $cloned]
-  puts [format "gate slew round %d: %d gates over %d ps, worst %.1f ps; %d sized up, %d cloned" \
-    $round $over $tree_gate_slew_target_ss $worst $sized $cloned]
-}
-estimate_parasitics -placement
-puts $gate_slew [format "after: worst %.1f ps" [worst_gate_slew]]
-close $gate_slew
-
 # deep gates on a trunk of their own
 # gates whose own tree is deep take their clock from a second trunk with few
 # sinks, so that it arrives early; the rest are balanced to them later
@@ -143,6 +123,32 @@ foreach net $trunk_nets {
 }
 move_beside_port [sta::sta_to_db_inst $clock_mux] hclk
 move_beside_port [[[[ord::get_db_block] findNet $hclk_trunk] getFirstOutput] getInst] hclk
+
+# gate slew at the tree stage
+# each gate over the target at its direct loads is sized up or cloned here,
+# once the trunks drive the gates and before the balancing, so that the
+# balancing and every later repair time the final gates. Before the trunks
+# are built the port drives every gate directly, and the gates' input slew
+# makes the measure meaningless (a first try there read 780 ps at worst).
+# Run 19 sized them only after routing, after the balancing and the hold
+# repair: the resized capture gates added up to 48 ps of clock delay at FF
+# that no repair had timed, and hold ended at -50.3 ps at FF. A second
+# round takes the clones, whose nets have no parasitics in the first.
+set gate_slew [open $reports/cts_gate_slew.txt w]
+puts $gate_slew "target $tree_gate_slew_target_ss ps at SS on placement parasitics"
+foreach round {1 2} {
+  estimate_parasitics -placement
+  lassign [repair_gate_slew $tree_gate_slew_target_ss $gate_sizes $gate_slew] over worst sized cloned
+  if {$round == 1 && $worst > $tree_gate_slew_sane_ss} {
+    error "gate slew: worst $worst ps at SS before the step, over $tree_gate_slew_sane_ss ps: the gates' input slew is not yet that of the tree"
+  }
+  puts $gate_slew [format "round %d: %d gates over, worst %.1f ps; %d sized up, %d cloned" $round $over $worst $sized $cloned]
+  puts [format "gate slew round %d: %d gates over %d ps, worst %.1f ps; %d sized up, %d cloned" \
+    $round $over $tree_gate_slew_target_ss $worst $sized $cloned]
+}
+estimate_parasitics -placement
+puts $gate_slew [format "after: worst %.1f ps" [worst_gate_slew]]
+close $gate_slew
 
 # balance at the gates
 balance_clock_gates vclk $clock_delay_cell $clock_delay_step 3

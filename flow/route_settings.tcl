@@ -20,6 +20,9 @@ set gate_sizes {ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
 # 192 gates over 66 ps at the tree stage, 266 at global routing and 217
 # routed, so that the routed step has little left to change
 set tree_gate_slew_target_ss 56
+# a worst gate slew above this before the step means the gates' input slew
+# is not the tree's (run 19's balanced tree read 164.2 ps at worst)
+set tree_gate_slew_sane_ss 250
 set clock_port_buffer BUFx24_ASAP7_75t_R
 # the port buffer's cell stays out of the trunk's list, since the tree
 # builder skips a net whose driver is one of its own buffers (CTS-0105)
