@@ -416,3 +416,21 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - drc, lvs, routing pass
      - 153,844 cells placed, 21,639 um2 of cells
+   * - 20
+     - 94909b3 (RTL c8a66d9), clean clone, release run
+     - clock tree, repaired (gates sized and cloned at the tree stage)
+     - 0.9
+     - 0.0
+     - 5.0
+     - not routed
+     - not run
+     - 160,690 instances
+   * - 20
+     - 94909b3 (RTL c8a66d9), clean clone, release run
+     - global routing, repaired
+     - 4.9
+     - 0.0
+     - 8.5
+     - 0
+     - not run
+     - 163,172 instances

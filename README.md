@@ -72,10 +72,10 @@ views only, so every timing figure that involves them is an estimate.
 | Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,285 synthesized cells counted by sign-off, 18,050 registers, `LANES` 4; 153,844 cells placed in the final database | run 19 sign-off, 5c9d510 |
 | Outline | die at most 65,000 um2; 54% starting utilization, 1.2:1 | core 273.456 x 227.880 um, die 277.776 x 232.200 um (64,500 um2); 54.0% at the start, 58.1% of the core with macros in the final database | run 19, 5c9d510 |
 | Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | runs 16 to 19: -159.4 ps, TNS -3.748 ns, on the synchronized reset's fanout buffers, met after the tree; runs 10, 12 and 13: -44.2 ps | run 19, 5c9d510 |
-| Setup and hold at SS, func, after tree and repair | met | runs 16 to 19: setup +2.0 ps, hold +9.2 ps, 157,667 instances | run 19, 5c9d510 |
-| Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | run 16: 1038 gates after 734 splits; `vclk` gates balanced to mean sink arrivals of 374.0 to 402.2 ps at SS late on placement parasitics (run 13: 381.6 to 406.0 ps), `hclk` 296.3 to 319.1 ps | run 16, 6efae17 |
-| Setup and hold at SS, func, global routing and repair | met, no overflow | runs 16 to 19: setup +11.1 ps, hold +10.0 ps with 10 ps margins, no overflow | run 19, 5c9d510 |
-| Detailed routing | no violation | 0 violations, 999,049 um, 1,471,161 vias, 2996 s at 12 threads, 48.9 GB peak | run 19, 5c9d510 |
+| Setup and hold at SS, func, after tree and repair | met | setup +0.9 ps, hold +5.0 ps, 160,690 instances (run 19: +2.0 and +9.2 ps, 157,667) | run 20, 94909b3 |
+| Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | gate slew step: 324 gates over 56 ps at SS (worst 164.2 ps), 331 sized up, 60 cloned, 56.0 ps at worst after; 0 gates over 66 ps at SS on the tree database, 3 at global routing (worst 72.4 ps; run 19: 192 and 266, worst 164.2 and 172.8 ps); own check on placement parasitics: `vclk` insertion 500.3 ps at SS (mean 456.5 ps), skew 76.6 ps (run 19: 479.6 ps, mean 431.5 ps, 76.6 ps), 3070 delay buffers in balancing (run 19: 1398) | run 20, 94909b3 |
+| Setup and hold at SS, func, global routing and repair | met, no overflow | setup -50.6 ps and hold -9.3 ps routed; +4.9 and +8.5 ps repaired (10 ps margins asked), no overflow, 163,172 instances | run 20, 94909b3 |
+| Detailed routing | no violation | 0 violations, 1,004,704 um, 1,491,603 vias, 3211 s at 12 threads, 48.9 GB peak | run 20, 94909b3 |
 | Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | before: 217 gates over 66 ps, worst 171.5 ps; shift hold at FF -26.8 ps (195 endpoints); func setup -27.3 ps (35), hold -11.6 ps (22), 8 slew violations; after, on unextracted new nets: gates 80.9 ps at worst (217 sized, 32 cloned), shift hold +10.0 ps (841 buffers); then a full detailed route, 0 violations, 1,003,563 um, 1,480,737 vias, 3521 s for the step, 48.9 GB peak | run 19, 5c9d510 |
 | Setup and hold after the ECO stage | met, 10 ps margin | extracted: setup -43.1 ps (51) at SS, hold -50.3 ps (165) at FF; after 88 threshold swaps: setup -13.2 ps (9), hold -50.3 ps (163) | run 19, 5c9d510 |
 | Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +1.5 / -15.1 ps, TT +159.4 / -37.2 ps, FF +248.0 / -50.3 ps; `shift`: SS +6.7 / -15.1 ps, TT +262.4 / -37.2 ps, FF +389.3 / -50.3 ps; 163 of 38,665 endpoints miss at FF | run 19 sign-off, 5c9d510 |
@@ -213,9 +213,16 @@ beside it (at `CHECK_THREADS`, 3 by default). Run 19 took 4 h 31 min at
 12 threads from a clean clone: 2 h 44 min to detailed routing (48.9 GB
 peak), 63 minutes of repair stage (its full detailed route 46 minutes),
 about 33 minutes for the ECO and final stages, the GDS and the views, and
-about 45 minutes of sign-off (its routing check 2699 s, the longest). The `repair` stage runs `flow/extract.tcl`,
-`flow/eco_clock.tcl`, `flow/eco_shift.tcl` and `flow/eco_repair.tcl` on the
-routed database, and `flow/eco.tcl` swaps thresholds after it. `make handoff` writes the GDS, the LEF abstract, Liberty
+about 45 minutes of sign-off (its routing check 2699 s, the longest). The `cts` stage sizes up or clones each clock
+gate whose direct loads see more than 56 ps of slew at SS on placement
+parasitics, once the trunks drive the gates and before the balancing, so
+that the balancing and every later repair time the final gates. The `repair`
+stage runs `flow/extract.tcl`, `flow/eco_clock.tcl` (the same gate step at
+66 ps on the extracted wires), `flow/eco_shift.tcl` and
+`flow/eco_repair.tcl` on the routed database, and `flow/eco.tcl` swaps
+thresholds after it. Both shift stages stop if a clock gate named for a
+shift group lacks that group's generated clock under
+`constraints/shift.sdc`, which selects the gates by name. `make handoff` writes the GDS, the LEF abstract, Liberty
 models of `func` and `shift` at SS and FF (one corner a session), the netlist
 with supplies, SPEF and the three SDCs and the scan definition, and reads
 each back with another tool; `make signoff` builds them before sign-off,
