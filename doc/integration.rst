@@ -9,7 +9,7 @@ and modes are those of the Rysyn-MVM interface document and the Rysyn-MVM
 specification, which this note does not repeat.
 
 The views in ``views/`` and every figure below come from the final database
-of run 19 of the run records, a clean checkout of commit 5c9d510 (RTL frozen
+of run 20 of the run records, a clean checkout of commit 94909b3 (RTL frozen
 at c8a66d9) built with ``make signoff``. Figures of another run name it. The block is not signed off, and the open items
 listed in the README apply to these views. A later database gives new views
 by the same make target, and its figures replace the ones given here.
@@ -69,8 +69,8 @@ same file. The macros have no layout in the kit and stay empty cells in the
 GDS, judged by their LEF pins. The order of the flip-flops in the scan
 definition is traced on the database alone, and no other tool reads it back.
 
-``make signoff`` built the views of run 19 (each model session about three
-to four minutes at 12 threads) and ran ``handoff-checks`` at three threads
+``make signoff`` built the views of run 20 (each model session about three
+minutes at 12 threads) and ran ``handoff-checks`` at three threads
 beside sign-off, with these results:
 
 .. list-table::
@@ -86,14 +86,13 @@ beside sign-off, with these results:
      - passes: 399 pins with equal shapes in the LEF and the DEF, 130 west,
        131 east and 136 south, 22 straps of each supply on M9
    * - Netlist
-     - passes: 153,854 cells, each on ``VDD`` and ``VSS``
+     - passes: 156,273 cells, each on ``VDD`` and ``VSS``
    * - SDC, ``func`` and ``capture``
-     - passes: setup +1.49 ps and hold -15.08 ps at SS with 5 violating
-       endpoints, equal in OpenSTA and in the writing session (hold is an
-       open item of the README)
+     - passes: setup +14.05 ps and hold +28.20 ps at SS, no violating
+       endpoint, equal in OpenSTA and in the writing session
    * - SDC, ``shift``
-     - passes: setup +6.74 ps and hold -15.08 ps at SS with 5 violating
-       endpoints, equal in both
+     - passes: setup +3.57 ps and hold +17.26 ps at SS, no violating
+       endpoint, equal in both
    * - Scan definition
      - passes: 16 chains of 1124 to 1132 flip-flops, flushed and shifted
        with random patterns on the final netlist
@@ -160,22 +159,20 @@ its M9 pins, is:
      - Source
    * - Functional peak workload
      - 0.91%
-     - 0.86%
-     - sign-off ``ir``, run 19
+     - 1.01%
+     - sign-off ``ir``, run 20
    * - Shift, worst group
-     - 9.997% (group 3; the other groups 0.65% to 1.14%)
-     - 1.41% (group 1)
-     - own check ``check-shift-ir``, run 19
+     - 1.35% (group 3; the other groups 0.67% to 1.14%)
+     - 1.41% (group 1; the others 0.71% to 1.09%)
+     - own check ``check-shift-ir``, run 20
 
 Static drop is linear in current, so at 1.25 times functional peak the block
-takes 1.14% of VDD and 1.08% of VSS, and the chip's grid and bumps may drop
-at most 1.86% on VDD and 1.92% on VSS at that power, within the limit of the
-specification's Power and bumps section. In shift, group 3's 9.997% on VDD is over the limit by
-itself: it lies on the rail just above queue macro 1 on the east
-edge (y 96.39 um, x 264 to 275 um), which has no via to the block's M5
-straps east of x 234.8 um, a gap in the block's grid that is an open item
-of the README, and no share is left to the chip there
-until it is closed. On VSS the chip's part in shift is the limit less 1.41%.
+takes 1.14% of VDD and 1.26% of VSS, and the chip's grid and bumps may drop
+at most 1.86% on VDD and 1.74% on VSS at that power, within the limit of the
+specification's Power and bumps section. In shift the chip's part is the
+limit less 1.35% on VDD and 1.41% on VSS. Run 19's 9.997% in shift came from
+a rail above queue macro 1 without vias to M5, which the grid of commit
+7db3c69 mended.
 The macro power behind the functional figure is the requirements' per-macro
 figure, not a view of the macros, so these figures are estimates.
 
@@ -186,7 +183,7 @@ Each clock enters at its pin and reaches every register through the block's
 own tree, so the chip drives the pin and closes its tree to the pin. The port
 budgets count from the mean clock arrival at the block's registers, and the
 neighbouring units close their trees to the same figure, as the
-specification's Timing section requires. The arrivals of run 19's tree are:
+specification's Timing section requires. The arrivals of run 20's tree are:
 
 .. list-table::
    :header-rows: 1
@@ -197,24 +194,26 @@ specification's Timing section requires. The arrivals of run 19's tree are:
      - FF
      - Window
    * - Mean over every register
-     - 329.8 ps
-     - 215.4 ps
+     - 360.2 ps
+     - 229.5 ps
      -
    * - The 707 port registers
-     - 320.2 to 345.0 ps
-     - 208.0 to 224.8 ps
-     - SS 270 to 350 ps, FF 176.3 to 228.5 ps
+     - 350.0 to 377.1 ps
+     - 220.6 to 240.2 ps
+     - SS 270 to 350 ps, FF 172.0 to 223.0 ps
    * - Latest register
-     - 384.4 ps
-     - 264.9 ps
+     - 381.6 ps
+     - 245.6 ps
      -
 
-The FF window is the SS window scaled by 0.653, the tree's own ratio of FF to
-SS mean arrival. Every port register lies inside its window at both
-corners; the insertion at SS exceeds the specification's limit and so
-does the skew at SS, 98.2 ps; both are open items. ``hclk`` arrives at
-250.8 ps mean at SS and 155.9 ps at FF (own check ``check-clock-tree``,
-run 19). These arrivals include the
+The FF window is the SS window scaled by 0.637, the tree's own ratio of FF to
+SS mean arrival. The port registers lie outside their window at SS (all
+707) and at FF (691 of them), and the insertion at SS exceeds the
+specification's limit; both are open items of the README. The neighbours
+must therefore not close to the specification's window but to the block's
+reference arrivals below, until the tree is mended. The skew is 45.6 ps at
+SS and 31.6 ps at FF. ``hclk`` arrives at 263.7 ps mean at SS and 163.7 ps
+at FF (own check ``check-clock-tree``, run 20). These arrivals include the
 ten macro clock pins, whose timing views are typical only, so the FF figures
 are estimates.
 
@@ -229,20 +228,20 @@ SDC names, whose arrival the Liberty model check uses:
      - Reference register
      - Arrival, late and early
    * - ``vclk``, SS
-     - ``lane[3].u_lane.y_carry3[9]``
-     - 326.3 and 310.0 ps
+     - ``u_resolve.slot_half[1].square_y4[103]``
+     - 355.6 and 338.9 ps
    * - ``hclk``, SS
-     - ``u_config.u_ahb.rend_scale[46]``
-     - 248.7 and 230.5 ps
+     - ``u_config.u_ahb.rend_foot[31]``
+     - 267.2 and 249.2 ps
    * - ``vclk``, FF
-     - ``u_fetch.u_select.m_width[27]``
-     - 214.7 and 205.1 ps
+     - ``u_cluster.slot[0].sum[26]``
+     - 229.4 and 217.3 ps
    * - ``hclk``, FF
-     - ``u_config.u_ahb.rendition[1].enable_q``
-     - 155.8 and 146.0 ps
+     - ``u_config.u_ahb.rend_foot[15]``
+     - 166.2 and 156.8 ps
 
 These arrivals are without derates, as the models are. They come from the
-model sessions of run 19's database.
+model sessions of run 20's database.
 
 Timing models
 -------------
@@ -351,7 +350,7 @@ the 4 ns port budget at SS and FF, with 5% derates. It also states the rules
 for ``scan_en``, the phase ring and ``scan_phase``. The flush testbench reads
 it and shifts every chain of the final netlist against it.
 
-On run 19's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
+On run 20's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
 The slacks in the definition come from the shift model sessions, which time
 the ports without the specification's port driver, clock pins included.
 Their worst figures are:
@@ -364,24 +363,26 @@ Their worst figures are:
      - Worst setup slack
      - Worst hold slack
    * - ``scan_in``, SS
-     - 5.748 ns
-     - 0.025 ns
+     - 5.763 ns
+     - 0.014 ns
    * - ``scan_in``, FF
-     - 5.823 ns
-     - 0.010 ns
+     - 5.847 ns
+     - -0.001 ns (``scan_in[1]``)
    * - ``scan_out``, SS
-     - 5.473 ns
-     - 0.109 ns
+     - 5.434 ns
+     - 0.093 ns
    * - ``scan_out``, FF
-     - 5.693 ns
-     - 0.028 ns
+     - 5.665 ns
+     - 0.022 ns
 
-Every scan port meets hold at both corners on run 19 (run 15: ``scan_in``
--0.055 ns and ``scan_out`` -0.029 ns). The margins at FF are small, so the
-chip's side of the 4 ns budget must not take hold margin from the block.
-Hold inside the block in shift is still open (README).
+On run 20, ``scan_in[1]`` misses hold at FF by 1 ps in the definition's
+terms (no driving cell, 5% derates); sign-off, with the specification's
+port driver, reads +0.9 ps from ``scan_in[1]``. Every other scan port meets
+hold at both corners. The margins at FF are small, so the chip's side of
+the 4 ns budget must not take hold margin from the block; on ``scan_in[1]``
+the chip must give 1 ps more than its budget's hold.
 
 Test power in shift, with random scan data at half toggle and each group's
-charge spread over the 2.5 ns before the next group's edge, is 25.6, 33.5,
-25.4 and 33.6 mW for groups 0 to 3 at SS (own check, run 19). The macros take
+charge spread over the 2.5 ns before the next group's edge, is 26.2, 34.4,
+26.2 and 34.4 mW for groups 0 to 3 at SS (own check, run 20). The macros take
 no clock in shift.

@@ -134,3 +134,167 @@ Stages
      - extracted: setup -23.5 ps (5 endpoints) at SS, hold +4.0 ps (0) at
        FF, 0 slew violations; after 25 swaps (13 setup, 12 hold): setup
        +14.0 ps, hold +4.0 ps
+   * - final
+     - 411.5
+     - 5.7
+     - SS: setup +14.0 ps, hold +28.2 ps, no violating endpoint
+   * - GDS
+     - 19.2
+     - 0.9
+     -
+
+``make`` ended with status 2 at 05:08:04, 3 h 53 min 9 s after the start
+(run 19: 4 h 31 min), because sign-off and three own checks failed (below).
+
+The tree stage's gate step
+--------------------------
+
+The step's report (``cts_gate_slew.txt``) read 324 gates over 56 ps at SS
+on placement parasitics, worst 164.2 ps; it sized 324 up and cloned 53 in
+the first round, and in the second, on the clones' estimated wires, found 14
+over (worst 57.7 ps), sized 7 and cloned 7. After it the worst gate slew
+was 56.0 ps. The same scratch script as in run 19's record (not committed)
+counted the gates over 66 ps at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, parasitics
+     - Run 20
+     - Run 19
+   * - ``6_cts.odb``, placement estimate
+     - 0, worst 56.5 ps
+     - 192, worst 164.2 ps
+   * - ``7_groute.odb``, global routes
+     - 3, worst 72.4 ps
+     - 266, worst 172.8 ps
+   * - ``8_route.odb``, extracted (the routed step's report)
+     - 1, worst 70.0 ps
+     - 217, worst 171.5 ps
+
+The cost is in the tree: the larger gates and the clones load the trunks'
+last buffers more, the latest gate's mean sink arrival rose from 397.6 to
+408.6 ps in the first balancing round, and the balancing added 3070 delay
+buffers in three rounds (1623, 1079, 368; run 19: 1024, 237, 137), still
+adding in its last round. The own clock tree check on the tree database,
+on placement parasitics, read ``vclk`` insertion 500.3 ps at SS (mean
+456.5 ps, skew 76.6 ps); on run 19's tree database it read 479.6 ps (mean
+431.5 ps, skew 76.6 ps). The mean gate delay from CLK to GCLK did not grow
+(ICGx5 36.9 ps, ICGx6p67DC 35.9 ps, ICGx8DC 31.0 ps at SS against run 19's
+ICGx5 40.4 ps), while the mean arrival at the gates' clock pins rose from
+347.5 to 376.2 ps (a scratch script on the two tree databases).
+
+Sign-off
+--------
+
+Sign-off started about 04:37, beside the own checks at three threads, with
+nothing else running; its report was written at 05:07:52. The verdict
+line::
+
+    SIGNOFF FAIL rysyn_mvm (not signed off): 25 passed; failed: slack,
+    clocks, electrical, rebuilt; not applicable: frozen, antenna, levels,
+    faults, record
+
+The tool's own lines for the failed checks, shortened::
+
+    FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row
+          rysyn_mvm:electrical: remove the row
+    FAIL  slack        63 of 64 items passed
+          fail pending/*: nothing fails under the pending row
+          rysyn_mvm:slack: remove the row
+    FAIL  clocks       33 of 34 items passed
+          fail pending/*: nothing fails under the pending row
+          rysyn_mvm:clocks: remove the row
+    FAIL  rebuilt      1 of 10 items passed
+          fail views/rysyn_mvm_func_FF.lib: 1303 entries differ from
+          build/rysyn_mvm/handoff/rysyn_mvm_func_FF.lib ... (and the other
+          seven models and the scan definition: the committed views were
+          run 19's)
+
+Every item of ``slack``, ``clocks`` and ``electrical`` passed:
+
+- ``slack``: worst setup +14.0 ps in ``func`` and ``capture`` at SS, +3.6 ps
+  in ``shift`` at SS (``scan_en`` to a shift gate's enable); worst hold
+  +4.0 ps in ``func`` and ``capture`` at FF (``u_cluster.handoff_sy[34]`` to
+  ``u_cluster.slot[1].sum[54]/SI``), +0.9 ps in ``shift`` at FF
+  (``scan_in[1]`` to ``u_cluster.slot[4].carry[148]/SI``), +15.4 and
+  +8.0 ps at TT.
+- ``clocks``: clock slew 52.5 ps at TT at worst, 0 of 18,050 pins over
+  60 ps; port skew passes in every mode and corner.
+- ``electrical``: slew 316.8 ps at worst at SS (``wire19649/A``), no pin
+  over 320 ps; capacitance 17.85 fF at worst; every port buffered.
+
+The other 25 checks passed, among them drc (3 of 3; 85,990 markers in 17
+rules that stock blocks break, on 135 of 672 windows), lvs (7 of 7),
+routing (6 of 6), ir (VDD 0.91%, VSS 1.01%), power (71.8 mW), rtl (7 of 7;
+14 of 56,504 points on random cycles), gatesim (24 of 24), bench (16 of 16;
+36.3 s of simulation, no note), coverage and mutants. ``--record`` wrote
+``runs/signoff.csv``.
+
+Own checks, on the final files:
+
+- ``check-reset``, ``check-slvt`` and ``scan-flush`` pass (16 chains, 3412
+  shifts, 0 macro clock edges with ``scan_en`` high).
+- ``check-shift-ir`` passes: group 0 VDD 0.673% and VSS 0.705%, group 1
+  1.135% and 1.408%, group 2 0.973% and 1.087%, group 3 1.348% and 1.022%
+  (run 19: group 3 VDD 9.997%).
+- ``check-clock-tree``: SS fails: ``vclk`` insertion 381.6 ps at
+  ``u_cluster.slot[1].sum[86]`` (mean 360.2 ps), skew 45.6 ps (passes);
+  the 707 port registers at 350.0 to 377.1 ps against 270 to 350 ps. FF:
+  ``vclk`` 245.6 ps and 31.6 ps pass; 691 port registers outside 172.0 to
+  223.0 ps. ``hclk`` passes at both corners.
+- ``check-utilization``: the placed database passes (54.0%); the final
+  database fails the starting utilization, 55.0% of the core from
+  19,940 um2 of netlist cells and 14,348 um2 of macros, against 54% within
+  one point; cell density 49.4% of the free core passes.
+- ``handoff-checks``: the GDS, abstract, netlist (156,273 cells), the
+  three SDCs (equal slacks in OpenSTA and OpenROAD) and the scan definition
+  pass; each model agrees with the flat timing within 0.00 ps on every
+  budgeted port; the ``func`` models fail the insertion window, ``vclk``
+  from 313.0 to 381.3 ps at SS and 202.7 to 245.0 ps at FF.
+
+The scan definition gives ``scan_in[1]`` -0.001 ns of hold at FF in its own
+terms (no driving cell, 5% derates), where sign-off reads +0.9 ps.
+
+Sign-off again on run 20's build
+--------------------------------
+
+Commit 2e1b9ea commits run 20's views and ``runs/signoff.csv`` and removes
+the pending rows of ``slack``, ``clocks`` and ``electrical``. The clean
+clone of run 20 was moved to it with ``git pull`` (no flow file changed) and
+sign-off was run once more on the same build::
+
+    signoff run signoff/rysyn_mvm.toml -j 12 --out build/signoff/full2
+
+from 05:10, with a CI run on a clean clone of 2e1b9ea started beside it
+after its bench step. It ended at 05:48:17::
+
+    SIGNOFF PASS rysyn_mvm: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+``rebuilt`` passed 10 of 10 items against the committed views, ``record``
+18 of 18 against ``runs/signoff.csv``, and ``slack`` (63 of 63),
+``clocks`` (33 of 33) and ``electrical`` (19 of 19) passed without pending
+rows. The bench's twelve runs took 44 s this time (a note: over 40 s, not a
+failure; 36.3 s in the run's own sign-off); whether the first, stopped
+sign-off's simulations still ran beside it was not checked. The CI run
+ended with exit 0 after 34 min 10 s.
+
+This is SIGNOFF PASS of the ``signoff`` command on run 20's files, but not
+a ``make signoff`` that gave SIGNOFF PASS in one go: the run itself ended
+SIGNOFF FAIL on the repository's stale rows and views, and the own checks
+of the clock tree, the final utilization and the model insertion window
+fail.
+
+What run 20 leaves open
+-----------------------
+
+- Clock insertion at SS (381.6 ps against 350 ps) and the port registers'
+  window at both corners; the model window with it. The tree stage's gate
+  step moved the whole tree later by about 30 ps and the balancing did not
+  converge in three rounds.
+- The final database's utilization, 55.0% against 54% within one point.
+- Thin hold margins: +0.9 ps in ``shift`` and +4.0 ps in ``func`` at FF in
+  sign-off; the scan definition's -0.001 ns on ``scan_in[1]`` at FF.
+- Bench time between 36.3 and 44 s against 40 s.

@@ -434,3 +434,39 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - not run
      - 163,172 instances
+   * - 20
+     - 94909b3 (RTL c8a66d9), clean clone, release run
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 violations, 1,004,704 um
+     - 163,172 instances
+   * - 20
+     - 94909b3 (RTL c8a66d9), clean clone, release run
+     - repair stage before its changes, extracted (worst of SS and FF, hold at FF)
+     - -14.5
+     - -0.041
+     - 0.1
+     - 0
+     - full route after the repair: 0 violations, 1,004,571 um
+     - 163,477 instances after the repair
+   * - 20
+     - 94909b3 (RTL c8a66d9), clean clone, release run
+     - ECO stage, extracted, after 25 threshold swaps (setup at SS, hold at FF)
+     - 14.0
+     - 0.0
+     - 4.0
+     - 0
+     - 0
+     - 163,477 instances
+   * - 20
+     - 94909b3 (RTL c8a66d9), clean clone, release run
+     - sign-off, final database (setup at SS, hold at FF)
+     - 3.6 (shift); 14.0 (func)
+     - 0.0
+     - 0.9 (shift); 4.0 (func)
+     - 0
+     - drc, lvs, routing pass
+     - 156,263 cells placed, 21,877 um2 of cells

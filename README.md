@@ -8,50 +8,59 @@ each with its covered area and its mean vector scaled to the output grid. It
 is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 64x256 queue macros, configured over AHB-Lite at 400 MHz.
 
-![Signal routing of run 19 on M2 to M7 by layer, power grid left out, macros grey](runs/run19_signal_routing.png)
+![Signal routing of run 20 on M2 to M7 by layer, power grid left out, macros grey](runs/run20_signal_routing.png)
 
-The design is **not signed off**. The RTL is frozen at commit c8a66d9.
+Sign-off: the `signoff` command gives **SIGNOFF PASS** on run 20's final
+files (30 checks passed, 4 not applicable), in a second sign-off on the
+build of run 20's clean-clone `make signoff` at commit 2e1b9ea, which
+differs from the run's commit only in views, pending rows and
+`runs/signoff.csv`. Closure is not complete: three own checks fail on the
+same files (clock insertion at SS with the port registers' window, the
+final database's utilization, and the timing models' insertion window), as
+listed under Open items, and `make signoff` itself ended SIGNOFF FAIL on
+the stale pending rows and the old views that 2e1b9ea replaced. The RTL is frozen at commit
+c8a66d9.
 
-Run 19 is a clean clone of commit 5c9d510 built with
-`make signoff THREADS=12 SIGNOFF_ARGS=--record`, the first clean-checkout
-run since run 13 to reach the final database, the GDS, the hand-off views
-and a full sign-off. Through detailed routing it gave run 18's figures (0
-violations, 48.9 GB peak). Its repair stage sized 217 clock gates up and
-cloned 32, added 841 shift hold buffers at FF and changed or added 1357
-instances for setup, hold and slew in `func`, and then routed the repaired
-design in full from its repaired guides: 0 violations, no `DRT-1231`
-(routing only the changed nets had stopped with it in runs 17 and 18). On
-the routed result, hold at FF read -50.3 ps on 165 endpoints, mostly
-`u_cluster` registers: the clock step changes the tree after routing, and
-the functional repair timed its new and resized clock nets without
-parasitics, so the tree that was routed is not the tree that was repaired.
-The ECO stage's threshold swaps cannot recover that. The next step is to
-move the gate sizing and cloning into the tree stage. Sign-off (signoff
-1.6d) gave **SIGNOFF FAIL**: 24 checks passed, `slack`, `clocks` and
-`electrical` are open on their pending rows, and `rtl` and `record` failed
-only because their pending rows had nothing left under them (`rtl` now
-passes on the final netlist, and `--record` wrote `runs/signoff.csv`); both
-rows are removed. The views of run 19 are committed, and `rebuilt` passes
-against them. The record is
-[runs/run19_release.rst](runs/run19_release.rst).
+Run 20 is a clean clone of commit 94909b3 built with
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` in 3 h 53 min. It is the
+first run in which the clock gates are sized and cloned at the tree stage,
+before the balancing, instead of after routing: at global routing 3 gates
+were over the clock step's 66 ps at SS (run 19: 266), and after routing the
+step changed one gate (run 19: 217 sized, 32 cloned). Hold in shift at FF
+needed 225 buffers after routing (run 19: 841), the functional repair found
+hold met, and the full route of the repaired design ended with 0
+violations. The shift IR drop is now 1.41% at worst (run 19: 9.997%) on the
+grid of 7db3c69.
 
-Pictures of run 19's final database: the routing above,
-[units](runs/run19_units.png) (registers by unit) and
-[clock tree](runs/run19_clock_tree.png) (routed clock nets, trunks red,
+Its `make signoff` gave **SIGNOFF FAIL**, and the failures are all about
+the repository, not the design: `slack`, `clocks` and `electrical` passed
+every item and failed only on their pending rows from run 19, which had
+nothing left to cover, and `rebuilt` compared the new views with run 19's
+committed ones. Commit 2e1b9ea commits run 20's views and `runs/signoff.csv`
+and removes those rows. `signoff run signoff/rysyn_mvm.toml` was then run
+again on run 20's build at that commit: **SIGNOFF PASS**, 30 checks
+passed, `record` compared with run 20's figures (18 of 18) and `rebuilt`
+with its views (10 of 10). The record is
+[runs/run20_release.rst](runs/run20_release.rst).
+
+Pictures of run 20's final database: the routing above,
+[units](runs/run20_units.png) (registers by unit) and
+[clock tree](runs/run20_clock_tree.png) (routed clock nets, trunks red,
 gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
 `scripts/unit_map.py` from its DEF.
 
 What is closed and what is open is listed under Open items. The figures of
-the table name their run and commit; where run 19 has no figure, the
+the table name their run and commit; where run 20 has no figure, the
 latest earlier run's stands.
 
 ## Targets and results
 
-Run 19 is the release run above, a clean clone of commit 5c9d510 (RTL
+Run 20 is the release run above, a clean clone of commit 94909b3 (RTL
 c8a66d9) built with `make signoff THREADS=12 SIGNOFF_ARGS=--record`,
-recorded in [runs/run19_release.rst](runs/run19_release.rst); its sign-off
-is the first full one since run 14's. Runs 17 and 18, clean clones that
-stopped in the repair stage, are in
+recorded in [runs/run20_release.rst](runs/run20_release.rst). Run 19, the
+clean clone of 5c9d510 with the clock step after routing, is in
+[runs/run19_release.rst](runs/run19_release.rst); runs 17 and 18, which
+stopped in the repair stage, in
 [runs/run17_repair_attempt.rst](runs/run17_repair_attempt.rst) and
 [runs/run18_release.rst](runs/run18_release.rst); run 16, a development run
 of the closure changes, in [runs/run16_closure.rst](runs/run16_closure.rst);
@@ -64,59 +73,69 @@ views only, so every timing figure that involves them is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | run 19 sign-off, 5c9d510 |
+| Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | run 20 sign-off, 94909b3 |
 | Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 (the bench is unchanged since) |
-| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; the runs took 50 s in run 19's sign-off with CI and the own checks beside it (a note, not a failure), 39.0 s on a quiet machine at 44f0c61 | run 19 sign-off, 5c9d510; bench sign-off at 44f0c61 |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | run 19 sign-off, 5c9d510 |
-| Mutants | every mutant caught, or a better test | 100% of mutants and of control mutants; mutants 2 of 2 items; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | run 19 sign-off, 5c9d510 |
-| Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,285 synthesized cells counted by sign-off, 18,050 registers, `LANES` 4; 153,844 cells placed in the final database | run 19 sign-off, 5c9d510 |
-| Outline | die at most 65,000 um2; 54% starting utilization, 1.2:1 | core 273.456 x 227.880 um, die 277.776 x 232.200 um (64,500 um2); 54.0% at the start, 58.1% of the core with macros in the final database | run 19, 5c9d510 |
-| Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | runs 16 to 19: -159.4 ps, TNS -3.748 ns, on the synchronized reset's fanout buffers, met after the tree; runs 10, 12 and 13: -44.2 ps | run 19, 5c9d510 |
+| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; the runs took 36.3 s of simulation in run 20's `make signoff` with the own checks beside it, and 44 s in the second sign-off on its build (a note, not a failure; run 19: 50 s with CI beside it) | run 20 sign-off, 94909b3; second sign-off at 2e1b9ea |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | run 20 sign-off, 94909b3 |
+| Mutants | every mutant caught, or a better test | 100% of mutants and of control mutants; mutants 2 of 2 items; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | run 20 sign-off, 94909b3 |
+| Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,285 synthesized cells counted by sign-off, 18,050 registers, `LANES` 4; 156,263 cells in the final database | run 20 sign-off, 94909b3 |
+| Outline | die at most 65,000 um2; 54% starting utilization, 1.2:1 | core 273.456 x 227.880 um, die 277.776 x 232.200 um (64,500 um2); 54.0% at the start, 58.5% of the core with macros in the final database | run 20, 94909b3 |
+| Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | runs 16 to 20: -159.4 ps, TNS -3.748 ns, on the synchronized reset's fanout buffers, met after the tree; runs 10, 12 and 13: -44.2 ps | run 20, 94909b3 |
 | Setup and hold at SS, func, after tree and repair | met | setup +0.9 ps, hold +5.0 ps, 160,690 instances (run 19: +2.0 and +9.2 ps, 157,667) | run 20, 94909b3 |
 | Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | gate slew step: 324 gates over 56 ps at SS (worst 164.2 ps), 331 sized up, 60 cloned, 56.0 ps at worst after; 0 gates over 66 ps at SS on the tree database, 3 at global routing (worst 72.4 ps; run 19: 192 and 266, worst 164.2 and 172.8 ps); own check on placement parasitics: `vclk` insertion 500.3 ps at SS (mean 456.5 ps), skew 76.6 ps (run 19: 479.6 ps, mean 431.5 ps, 76.6 ps), 3070 delay buffers in balancing (run 19: 1398) | run 20, 94909b3 |
 | Setup and hold at SS, func, global routing and repair | met, no overflow | setup -50.6 ps and hold -9.3 ps routed; +4.9 and +8.5 ps repaired (10 ps margins asked), no overflow, 163,172 instances | run 20, 94909b3 |
 | Detailed routing | no violation | 0 violations, 1,004,704 um, 1,491,603 vias, 3211 s at 12 threads, 48.9 GB peak | run 20, 94909b3 |
-| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | before: 217 gates over 66 ps, worst 171.5 ps; shift hold at FF -26.8 ps (195 endpoints); func setup -27.3 ps (35), hold -11.6 ps (22), 8 slew violations; after, on unextracted new nets: gates 80.9 ps at worst (217 sized, 32 cloned), shift hold +10.0 ps (841 buffers); then a full detailed route, 0 violations, 1,003,563 um, 1,480,737 vias, 3521 s for the step, 48.9 GB peak | run 19, 5c9d510 |
-| Setup and hold after the ECO stage | met, 10 ps margin | extracted: setup -43.1 ps (51) at SS, hold -50.3 ps (165) at FF; after 88 threshold swaps: setup -13.2 ps (9), hold -50.3 ps (163) | run 19, 5c9d510 |
-| Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +1.5 / -15.1 ps, TT +159.4 / -37.2 ps, FF +248.0 / -50.3 ps; `shift`: SS +6.7 / -15.1 ps, TT +262.4 / -37.2 ps, FF +389.3 / -50.3 ps; 163 of 38,665 endpoints miss at FF | run 19 sign-off, 5c9d510 |
-| Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | 6 pins over 320 ps at SS and FF, worst 325.7 ps at FF, SE pins of shift gates in `u_cluster.slot[7]` and `slot[3]` (run 14: 218, worst 391.3 ps); clock pins: 465 of 18,050 over 60 ps at TT, worst 130.1 ps (run 16: 1003, worst 108.4 ps) | run 19 sign-off, 5c9d510 |
-| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` passes on the final netlist (14 of 56,504 points on 20,000 random cycles), with `equiv`, `structure` and `crossings` | run 19 sign-off, 5c9d510 |
-| DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (85,740 markers in 16 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | run 19 sign-off, 5c9d510 |
-| Static IR drop, functional | 2.4% at the peak workload | 0.91% (5.7 mV), ideal supplies on the 22 M9 pin shapes of each rail | run 19 sign-off, 5c9d510 |
-| Power | (no limit) | 69.8 mW at the peak workload, 44.8 mW of it the macros' typical views (an estimate) | run 19 sign-off, 5c9d510 |
-| Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF | `vclk` at SS 384.4 ps (mean 329.8 ps), skew 98.2 ps; at FF 264.9 and 75.7 ps; `hclk` 275.5 and 50.8 ps at SS, 169.7 and 29.3 ps at FF; the 707 port registers inside their window at both corners (run 16: `vclk` 364.3 ps, skew 46.7 ps at SS) | run 19, 5c9d510 |
-| Shift: `scan_en` to the shift gates | 1 ns, the sign-off's limit on a path delay | -667.5 ps before the stage's setup repair, +127.2 ps after (own report, placement parasitics); sign-off's `constrained` passes | run 13, d4cd511; run 19 sign-off |
+| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | before: 1 gate over 66 ps, worst 70.0 ps (run 19: 217, worst 171.5 ps); shift hold at FF -1.5 ps (1 endpoint; run 19: -26.8 ps on 195); func setup -14.5 ps (5), hold +0.1 ps (0), 9 slew violations; after, on unextracted new nets: 1 gate cloned, shift hold +10.0 ps (225 buffers), 310 instances changed or added; then a full detailed route, 0 violations, 1,004,571 um, 1,490,737 vias, 3157 s for the step, 48.9 GB peak | run 20, 94909b3 |
+| Setup and hold after the ECO stage | met, 10 ps margin | extracted: setup -23.5 ps (5) at SS, hold +4.0 ps (0) at FF; after 25 threshold swaps: setup +14.0 ps, hold +4.0 ps (the 10 ps hold margin not reached) | run 20, 94909b3 |
+| Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +14.0 / +28.2 ps, TT +184.3 / +15.4 ps, FF +266.8 / +4.0 ps; `shift`: SS +3.6 / +17.3 ps, TT +274.7 / +8.0 ps, FF +397.5 / +0.9 ps; no endpoint misses (run 19: hold -50.3 ps at FF on 163) | run 20 sign-off, 94909b3 |
+| Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | no pin over; worst 316.8 ps at SS on `wire19649/A`; clock pins: worst 52.5 ps at TT, 0 of 18,050 over (run 19: 6 pins over 320 ps, 465 clock pins over 60 ps, worst 130.1 ps) | run 20 sign-off, 94909b3 |
+| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` passes on the final netlist (14 of 56,504 points on 20,000 random cycles), with `equiv`, `structure` and `crossings` | run 20 sign-off, 94909b3 |
+| DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (85,990 markers in 17 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | run 20 sign-off, 94909b3 |
+| Static IR drop, functional | 2.4% at the peak workload | VDD 0.91% (5.76 mV), VSS 1.01% (6.35 mV), ideal supplies on the 22 M9 pin shapes of each rail | run 20 sign-off, 94909b3 |
+| Power | (no limit) | 71.8 mW at the peak workload, the macros' part from their typical views (an estimate) | run 20 sign-off, 94909b3 |
+| Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | FAIL: `vclk` at SS 381.6 ps (mean 360.2 ps), skew 45.6 ps; at FF 245.6 and 31.6 ps (pass); `hclk` 272.4 and 19.8 ps at SS, 170.9 and 13.5 ps at FF (pass); the 707 port registers at 350.0 to 377.1 ps at SS, outside 270 to 350 ps, and 691 outside the scaled window at FF (run 19: `vclk` 384.4 ps, mean 329.8 ps, skew 98.2 ps, port registers inside) | run 20, 94909b3 |
+| Shift: `scan_en` to the shift gates | 1 ns, the sign-off's limit on a path delay | -1056.6 ps before the shift stage's setup repair at SS, -0.6 ps after (own report, placement parasitics); in sign-off `shift` setup at SS is +3.6 ps on `scan_en` to a shift gate's enable, and `constrained` passes | run 20, 94909b3 |
 | Scan chains | 16, within 5%, four a group | 16 of 1124 to 1132 flip-flops (0.7% apart), the 559 `hclk` flip-flops last in their chains | run 13, d4cd511 |
-| SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 0 of 153,844 final cells (113,264 RVT, 40,580 LVT) | run 19, 5c9d510 |
-| Utilization | 54% at the start | 54.0% at the start; 48.9% of the free core and 58.1% of the core with macros in the final database | run 19, 5c9d510 |
-| Static IR drop in shift, own check | at most 3% per rail | FAIL: group 3 on VDD 9.997%, on the rail at y 96.39 um above queue macro 1, which has no via to M5 east of x 234.8 um; groups 0 to 2 and group 3 on VSS 0.65% to 1.41% (run 13: 1.19% worst) | run 19, 5c9d510 |
-| Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 19, 5c9d510 |
-| Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 19, 5c9d510 |
-| Hand-off views | read back by another tool | GDS, abstract, netlist, SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (268.2 to 388.9 ps at SS, 179.4 to 270.2 ps at FF) lies outside the neighbours' windows | run 19, 5c9d510 |
-| CI | under 180 minutes, aim 20 | 29 min 23 s, exit 0, on a clean clone of 7db3c69 (the grid change and rail check) with an empty home folder; 36 min 2 s at 5c9d510 with run 19's sign-off beside it | commits 7db3c69 and 5c9d510 |
+| SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 0 of 156,263 final cells (113,992 RVT, 42,271 LVT) | run 20, 94909b3 |
+| Utilization | 54% at the start | 54.0% on the placed database; FAIL on the final database: netlist cells and macros 55.0% of the core (the check allows one point); 49.4% of the free core, 58.5% of the core with macros | run 20, 94909b3 |
+| Static IR drop in shift, own check | at most 3% per rail | pass: 1.408% at worst (group 1, VSS); group 3 on VDD 1.348% (run 19: 9.997% on the rail above queue macro 1, mended by the grid of 7db3c69) | run 20, 94909b3 |
+| Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 20, 94909b3 |
+| Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 20, 94909b3 |
+| Hand-off views | read back by another tool | GDS, abstract, netlist, SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (313.0 to 381.3 ps at SS, 202.7 to 245.0 ps at FF) lies outside the neighbours' windows | run 20, 94909b3 |
+| CI | under 180 minutes, aim 20 | 34 min 10 s, exit 0, on a clean clone of 2e1b9ea with an empty home folder, beside a sign-off; 28 min 14 s, exit 0, at a8bb521 | commits 2e1b9ea and a8bb521 |
 
 ## Sign-off
 
 `signoff run signoff/rysyn_mvm.toml --record` (signoff 1.6d, `-j 12`) in
-run 19's `make signoff`, on its final database, GDS, netlists and views,
-from the clean clone of commit 5c9d510. Verdict: **SIGNOFF FAIL**.
+run 20's `make signoff`, on its final database, GDS, netlists and views,
+from the clean clone of commit 94909b3. Verdict: **SIGNOFF FAIL**.
 
 | Check | Result |
 |---|---|
-| lock, size, structure, design, placement, grid, bench, equiv, coverage, lvs, crossings, gatesim, macros, parasitics, corners, power, mutants, ir, drc, exceptions, constrained, sdc, routing, goals | pass (24 checks) |
-| frozen, antenna, levels, faults | not applicable (the kit has no antenna rules; no hardened block; no fault listed) |
-| slack | open: setup met everywhere; hold -50.3 ps at FF (163 of 38,665 endpoints in `func`), -37.2 ps at TT, -15.1 ps at SS, the same in `shift` and `capture` |
-| clocks | open: 465 of 18,050 clock pins over 60 ps at TT, worst 130.1 ps; port register skew passes in every mode and corner |
-| electrical | open: 6 pins over 320 ps, worst 325.7 ps at FF, SE pins of shift gates |
-| rebuilt | open in the run (the committed views were run 15's); run 19's views are now committed, and `signoff run --only rebuilt,lock,design` on run 19's build passes 10 of 10 items |
-| rtl | failed only on its pending row: the check passes on the final netlist, and the row is removed |
-| record | failed only on its pending row: `--record` wrote the 16 figures of `runs/signoff.csv`, and the row is removed |
+| lock, size, structure, placement, design, grid, bench, equiv, coverage, crossings, macros, gatesim, lvs, parasitics, corners, power, mutants, rtl, drc, ir, exceptions, constrained, sdc, routing, goals | pass (25 checks) |
+| frozen, antenna, levels, faults, record | not applicable (the kit has no antenna rules; no hardened block; no fault listed; `--record` wrote `runs/signoff.csv`) |
+| slack | every item passes (worst hold +0.9 ps, `shift` at FF; worst setup +3.6 ps, `shift` at SS); failed only on its pending row from run 19, now removed |
+| clocks | every item passes (clock slew 52.5 ps at TT at worst, port skew in every mode and corner); failed only on its pending row, now removed |
+| electrical | every item passes (slew 316.8 ps at worst, every port buffered); failed only on its pending row, now removed |
+| rebuilt | 1 of 10: the committed views were run 19's; run 20's are committed in 2e1b9ea |
 
-The own checks ran beside it on the same files: reset, utilization, SLVT
-and scan flush pass; the clock tree check fails at SS (insertion 384.4 ps,
-skew 98.2 ps); the shift IR check fails (group 3 VDD 9.997%); the hand-off
-checks fail on the `func` models' insertion window only. Each open item is
-in `signoff/pending` with its figure.
+Sign-off again on run 20's build at commit 2e1b9ea (its views, its
+`runs/signoff.csv`, the pending rows above removed), `signoff run
+signoff/rysyn_mvm.toml -j 12 --out build/signoff/full2`, from 05:10 to
+05:48:
+
+    SIGNOFF PASS rysyn_mvm: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+`rebuilt` passed 10 of 10 and `record` 18 of 18 against run 20's figures.
+Its bench took 44 s (a note: over 40 s); its cause was not traced.
+
+The own checks ran beside the first sign-off on the same files: reset,
+SLVT, shift IR and scan flush pass; the clock tree check fails at SS
+(insertion 381.6 ps, port registers outside their window at both corners);
+the utilization check fails on the final database (55.0%); the hand-off
+checks fail on the `func` models' insertion window only. Each is in
+`signoff/pending` with its figure.
 
 ## Open items
 
@@ -127,54 +146,50 @@ size corrected in the specification); the fixed outline under the locked die
 area; the constraints of the three modes (sdc 33 of 33 items); scan
 stitching into sixteen chains 0.7% apart, with the chain check, the flush
 simulation and the scan definition; RTL freeze at c8a66d9; RTL against the
-final netlist (`rtl` passes on run 19's); detailed routing of the repaired
-design (run 19, full route, 0 violations); DRC, LVS and routing; the record
-(`runs/signoff.csv` from run 19); the hand-off views of run 19 with their
+final netlist; detailed routing of the repaired design; DRC, LVS and
+routing; setup and hold in every mode and corner (`slack`, run 20); clock
+slew and port skew (`clocks`, run 20); slew, capacitance and port buffers
+(`electrical`, run 20); static IR drop in shift (own check, run 20, on the
+grid of 7db3c69); the record
+(`runs/signoff.csv` from run 20); the hand-off views of run 20 with their
 read-back checks, except the insertion window below.
 
 Open, each with its figure in `signoff/pending`:
 
-- Hold (sign-off `slack`): -50.3 ps at FF on 163 endpoints, -37.2 ps at TT,
-  -15.1 ps at SS, nearly all `u_cluster` registers (run 19). The repair
-  stage's clock step sizes 217 gates and clones 32 after routing; the
-  functional hold repair then timed those clock nets without parasitics,
-  and the full route gave them other delays (the worst capture gate, sized
-  ICGx5 to ICGx8DC, adds 48.4 + 40.5 ps at FF against 18.1 + 11.8 ps at
-  the launching one). The cause is where the clock step sits: gate sizing
-  and cloning belong in the tree stage, before global routing, so that every
-  later repair times the tree that is routed. Run 19's tree-stage database
-  already shows 192 gates over the step's 66 ps target at SS on placement
-  parasitics (worst 164.2 ps; routed: 217, worst 171.5 ps), so the step can
-  work there. Not yet done.
-- Clock slew (sign-off `clocks`): 465 of 18,050 clock pins over 60 ps at TT,
-  worst 130.1 ps at `u_cluster.handoff_sx[239]` (run 16 without the clock
-  step: 1003, worst 108.4 ps). Same cause and same next step as hold.
-- Clock tree (own check): `vclk` insertion 384.4 ps and skew 98.2 ps at SS
-  against 350 and 80 ps in run 19; FF, `hclk` and the port registers pass.
-  Before the clock step, run 16 had 364.3 ps and 46.7 ps. Three attempts at
-  the tree stage (gate splitting, a trunk planned by hand, target balance)
-  are recorded; what limits insertion is the trunk's delay of about 300 ps
-  at SS from the clock pin on the south edge to the far corner. The
-  hand-off models' `vclk` insertion window fails with it.
-- Slew (sign-off `electrical`): 6 pins over 320 ps, worst 325.7 ps at FF,
-  the SE pins of the shift gates of `u_cluster.slot[7]` and `slot[3]` on
-  `scan_en`'s tree (run 14: 218 pins, worst 391.3 ps).
-- Static IR drop in shift (own check): group 3 on VDD 9.997% against 3% in
-  run 19, on the VDD rail at y 96.39 um from x 264 to 275 um (90 nodes
-  under 0.61 V), the first rail above queue macro 1, whose top is at
-  94.32 um. East of x 234.8 um that rail has no via to M5: the core grid's
-  M5 straps in the channel start at 96.372 um, 9 nm under the rail, and
-  the macro grid's straps end at 94.08 um, so 40 um of rail is fed from
-  its west end alone; pdngen had removed 98 such vias (PDN-0195). The
-  other groups and rails read 0.65% to 1.41%. Commit 7db3c69 shortens the
-  macro grid's halo by 0.2 um above and below, so that the core's straps
-  cover those rails: on its grid every M2 rail lies within 5.45 um of a via
-  stack (40.8 um before), and `check-floorplan` now fails on a rail more
-  than 10.8 um from one. No run has yet measured the drop with it.
-- Repair stage run time: routing the repaired design in full costs 46
-  minutes of its 63 (run 19), since routing only the changed nets stopped with
-  `DRT-1231` in runs 17 and 18 (a scan input of an unchanged flip-flop
-  without an access point, in the router's third pass; cause unknown).
+- Clock tree (own check): `vclk` insertion 381.6 ps at SS against 350 ps
+  (mean 360.2 ps) in run 20; skew 45.6 ps passes (run 19: 98.2 ps). The
+  707 port registers lie at 350.0 to 377.1 ps at SS, outside the window of
+  270 to 350 ps, and 691 of them outside the scaled window at FF (in run 19
+  they were inside, at a mean insertion of 329.8 ps). Sizing the gates at
+  the tree stage loads the trunks more, and the balancing added 3070 delay
+  buffers (run 19: 1398), so every gate now meets the latest one later.
+  Three attempts at the tree stage (gate splitting, a trunk planned by
+  hand, target balance) are recorded in earlier runs; what limits insertion
+  is the trunk's delay of about 300 ps at SS from the clock pin on the south
+  edge to the far corner. The hand-off models' `vclk` insertion window
+  (313.0 to 381.3 ps at SS) fails with it.
+- Utilization (own check) on the final database: netlist cells and macros
+  fill 55.0% of the core, over the specification's 54% within one point
+  (54.0% on the placed database). The tree stage's sized gates, clones and
+  balancing buffers add the difference.
+- Hold margins are thin: sign-off's worst hold is +0.9 ps in `shift` at FF
+  (`scan_in[1]` into `u_cluster.slot[4].carry[148]`) and +4.0 ps in `func`
+  at FF, where the ECO stage asked for 10 ps; a parasitic difference
+  between the flow and sign-off could flip them. The scan definition,
+  which times the scan ports without a driving cell and with 5% derates,
+  gives `scan_in[1]` -0.001 ns of hold at FF; the integration notes ask the
+  chip for that picosecond.
+- Finding: in run 19 the routed clock step named its 32 clones outside the
+  shift constraints' gate pattern, so sign-off timed their registers on
+  `vclk` in `shift`. The shift stages now stop on such a gate; run 20 has
+  no clone of that kind. Run 19's `shift` slack figures are incomplete for
+  those registers.
+- Bench time: the twelve runs took 36.3 s in run 20's `make signoff` and
+  44 s in the second sign-off on its build (a note: over 40 s), against
+  40 s; it depends on the machine's load.
+- Repair stage run time: routing the repaired design in full costs 41
+  minutes of its 53 (run 20), since routing only the changed nets stopped
+  with `DRT-1231` in runs 17 and 18 (cause unknown).
 - The bench kills the last mutant (an inverted clock at the shift gate of
   slot 3 of `u_fetch.u_issue.queue_bank[0]`) by pulsing `scan_en` inside
   single `vclk` cycles during functional traffic, which the interface's
@@ -183,8 +198,6 @@ Open, each with its figure in `signoff/pending`:
   property that an enable takes effect at the next rising edge, and a
   zero-delay simulation cannot show the clock mux free of glitches when it
   switches with both clocks high.
-- Bench time: 39.0 s on a quiet machine against 40 s; 50 s in run 19's
-  sign-off with CI and the own checks beside it.
 - Detailed routing peaks at about 48.9 GB whatever its thread count, so a
   machine of 47 GB needs a swap file of at least 16 GB for `make signoff`;
   two detailed routes cannot run side by side on it.
@@ -200,20 +213,22 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit 7db3c69 ran `.ci/run` in 29 min 23 s, exit 0, with an empty home
-folder; one of 5c9d510 in 36 min 2 s with run 19's sign-off beside it. Later
-commits change documents only. Each
+of commit 2e1b9ea (run 20's code, views and pending rows) ran `.ci/run` in
+34 min 10 s, exit 0, with an empty home folder, beside the second
+sign-off of run 20; one of a8bb521 in 28 min 14 s, exit 0. Later commits
+change documents only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
 `make signoff` builds every stage to the GDS (`scan`, `cts` with its shift
 hold stage, `groute`, `route`, `repair`, `eco`, `final`, `gds`), runs
 `signoff run signoff/rysyn_mvm.toml` with the own checks on the final files
-beside it (at `CHECK_THREADS`, 3 by default). Run 19 took 4 h 31 min at
-12 threads from a clean clone: 2 h 44 min to detailed routing (48.9 GB
-peak), 63 minutes of repair stage (its full detailed route 46 minutes),
-about 33 minutes for the ECO and final stages, the GDS and the views, and
-about 45 minutes of sign-off (its routing check 2699 s, the longest). The `cts` stage sizes up or clones each clock
+beside it (at `CHECK_THREADS`, 3 by default). Run 20 took 3 h 53 min at
+12 threads from a clean clone: 1 h 59 min to the end of detailed routing
+(48.9 GB peak), 57 minutes of repair stage (its full detailed route 41
+minutes), about 10 minutes for the ECO and final stages and the GDS, about
+16 minutes for the views, and about 31 minutes of sign-off (its routing
+check 1814 s, the longest). The `cts` stage sizes up or clones each clock
 gate whose direct loads see more than 56 ps of slew at SS on placement
 parasitics, once the trunks drive the gates and before the balancing, so
 that the balancing and every later repair time the final gates. The `repair`
