@@ -10,8 +10,10 @@ specification, which this note does not repeat.
 
 The views in ``views/`` and every figure below come from the final database
 of run 20 of the run records, a clean checkout of commit 94909b3 (RTL frozen
-at c8a66d9) built with ``make signoff``. Figures of another run name it. The block is not signed off, and the open items
-listed in the README apply to these views. A later database gives new views
+at c8a66d9) built with ``make signoff``. Figures of another run name it.
+The ``signoff`` command gives SIGNOFF PASS on these files; the block's own
+checks of clock insertion, final utilization and the models' insertion
+window fail, and those open items of the README apply to these views. A later database gives new views
 by the same make target, and its figures replace the ones given here.
 
 Views
