@@ -102,7 +102,7 @@ views only, so every timing figure that involves them is an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 20, 94909b3 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 20, 94909b3 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist, SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (313.0 to 381.3 ps at SS, 202.7 to 245.0 ps at FF) lies outside the neighbours' windows | run 20, 94909b3 |
-| CI | under 180 minutes, aim 20 | 34 min 10 s, exit 0, on a clean clone of 2e1b9ea with an empty home folder, beside a sign-off; 28 min 14 s, exit 0, at a8bb521 | commits 2e1b9ea and a8bb521 |
+| CI | under 180 minutes, aim 20 | 26 min 51 s, exit 0, on a clean clone of 13bad6d with an empty home folder on a quiet machine; 34 min 10 s, exit 0, at 2e1b9ea beside a sign-off | commits 13bad6d and 2e1b9ea |
 
 ## Sign-off
 
@@ -215,8 +215,8 @@ the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
 of commit 2e1b9ea (run 20's code, views and pending rows) ran `.ci/run` in
 34 min 10 s, exit 0, with an empty home folder, beside the second
-sign-off of run 20; one of a8bb521 in 28 min 14 s, exit 0. Later commits
-change documents only. Each
+sign-off of run 20, and one of 13bad6d in 26 min 51 s, exit 0, on a quiet
+machine. Later commits change documents only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
