@@ -106,13 +106,38 @@ proc add_delay_buffers {gate count cell} {
     $clock_pin connect $net
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
   }
 }
 set ::clock_delay_index 0
 
+# the delay buffer next to a gate's clock pin taken out again: the clock pin
+# goes back to the buffer's input net
+proc remove_delay_buffer {gate} {
+  set clock_pin [[sta::sta_to_db_inst $gate] findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+    return 0
+  }
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $input
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  return 1
+}
+
 # delay buffers ahead of each gate of a clock until the mean arrival at its
 # sinks comes within one buffer of the latest gate's; in rounds, since each
-# buffer also loads the tree above it
+# buffer also loads the tree above it. The target is the latest gate's mean
+# arrival in the first round and stays fixed: run 20 took each round's latest
+# gate as the next round's target, and since a buffer delays a little more
+# than the step, every overshoot raised the target, from 408.6 to 430.4 ps
+# in three rounds, with every gate, the latest ones too, behind one or two
+# buffers. A gate that ends more than half a step over the target loses a
+# buffer again.
 proc balance_clock_gates {clock delay_cell step rounds} {
   set gates {}
   foreach gate [clock_gates] {
@@ -121,24 +146,43 @@ proc balance_clock_gates {clock delay_cell step rounds} {
     }
   }
   set inserted 0
-  for {set round 1} {$round <= $rounds} {incr round} {
+  set target ""
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
     estimate_parasitics -placement
     set arrivals {}
     foreach entry $gates {
       lappend arrivals [mean_arrival [lindex $entry 1]]
     }
-    set target [tcl::mathfunc::max {*}$arrivals]
-    set added 0
-    foreach entry $gates arrival $arrivals {
-      set count [expr {int(($target - $arrival) / $step)}]
-      add_delay_buffers [lindex $entry 0] $count $delay_cell
-      incr added $count
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if {$target eq ""} {
+      set target $latest
     }
-    puts [format "balance %s round %d: mean arrivals %.1f to %.1f ps, %d delay buffers" \
-      $clock $round [tcl::mathfunc::min {*}$arrivals] $target $added]
-    incr inserted $added
-    if {!$added} break
+    if {$round > $rounds} {
+      break
+    }
+    set added 0
+    set removed 0
+    foreach entry $gates arrival $arrivals {
+      set gate [lindex $entry 0]
+      if {$arrival > $target + $step / 2.0} {
+        set count [expr {max(1, int(round(($arrival - $target) / $step)))}]
+        for {set i 0} {$i < $count} {incr i} {
+          incr removed [remove_delay_buffer $gate]
+        }
+      } else {
+        set count [expr {int(($target - $arrival) / $step)}]
+        add_delay_buffers $gate $count $delay_cell
+        incr added $count
+      }
+    }
+    puts [format "balance %s round %d: mean arrivals %.1f to %.1f ps against %.1f ps, %d delay buffers added, %d removed" \
+      $clock $round $earliest $latest $target $added $removed]
+    incr inserted [expr {$added - $removed}]
+    if {!$added && !$removed} break
   }
+  puts [format "balance %s: mean arrivals %.1f to %.1f ps, target %.1f ps, %d delay buffers" \
+    $clock $earliest $latest $target $inserted]
   return $inserted
 }
 
@@ -199,6 +243,7 @@ proc split_spread_gates {clock span smallest largest} {
     foreach part [lrange $parts 1 end] {
       incr index
       set copy [odb::dbInst_create $block [$inst getMaster] "${prefix}_part${index}${suffix}"]
+      $copy setSourceType TIMING
       $copy setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
       $copy setPlacementStatus PLACED
       foreach pin {CLK ENA SE} {
@@ -333,6 +378,7 @@ proc repair_gate_slew {target sizes summary} {
       }
       set clone_name "${prefix}_clone$::gate_clone_index$suffix"
       set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
+      $clone setSourceType TIMING
       set clone_net [odb::dbNet_create $block "[$net getName]_clone$::gate_clone_index"]
       incr ::gate_clone_index
       $clone_net setSigType CLOCK
@@ -406,4 +452,51 @@ proc check_shift_gate_clocks {} {
   }
   puts "shift gate clocks: all $checked gates carry their group's clock"
   return $checked
+}
+
+# the buffers that the tree builder put on a net's tree above the clock
+# gates taken out again, every load below them joined back to the net; the
+# gates, the macro clock buffers and the trees below the gates stay. Returns
+# the number of buffers taken out.
+proc remove_trunk_buffers {net_name} {
+  set block [ord::get_db_block]
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    error "trunk net $net_name not found"
+  }
+  set nets [list $root]
+  set buffers {}
+  set loads {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        lappend buffers $inst
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {![llength $loads]} {
+    error "trunk net $net_name: no loads below its tree"
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL" && $output ne $root} {
+      odb::dbNet_destroy $output
+    }
+  }
+  return [llength $buffers]
 }

@@ -86,17 +86,21 @@ set clock_mux [[get_pins -of_objects [get_nets hclk] -filter "direction==input"]
 # trees above the gates
 # the wire unit is given, since a second run of the tree builder in one
 # session otherwise stops with CTS-0065
-clock_tree_synthesis \
-  -clk_nets [join $trunk_nets " "] \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -wire_unit $clock_wire_unit \
-  -sink_clustering_enable \
-  -sink_clustering_size $trunk_cluster_size \
-  -sink_clustering_max_diameter $trunk_cluster_diameter \
-  -distance_between_buffers $trunk_buffer_distance \
-  -no_insertion_delay \
-  -dont_use_dummy_load
+proc build_vclk_trunks {nets} {
+  global clock_root_buffer clock_buffers clock_wire_unit trunk_cluster_size trunk_cluster_diameter trunk_buffer_distance
+  clock_tree_synthesis \
+    -clk_nets [join $nets " "] \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -wire_unit $clock_wire_unit \
+    -sink_clustering_enable \
+    -sink_clustering_size $trunk_cluster_size \
+    -sink_clustering_max_diameter $trunk_cluster_diameter \
+    -distance_between_buffers $trunk_buffer_distance \
+    -no_insertion_delay \
+    -dont_use_dummy_load
+}
+build_vclk_trunks $trunk_nets
 
 # the hclk trunk starts at the clock mux, which passes hclk in functional
 # mode, with a port buffer after the mux, whose AO22 gave 282 ps of slew into
@@ -106,23 +110,30 @@ set muxed [get_nets -of_objects [get_pins -of_objects $clock_mux -filter "direct
 set hclk_loads [get_pins -of_objects $muxed -filter "direction==input"]
 insert_buffer -net $muxed -load_pins $hclk_loads -buffer_cell $clock_port_buffer -buffer_name hclk_main -net_name hclk_main_net
 set hclk_trunk [[sta::sta_to_db_net [get_nets -of_objects [lindex $hclk_loads 0]]] getName]
-clock_tree_synthesis \
-  -clk_nets $hclk_trunk \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -wire_unit $clock_wire_unit \
-  -sink_clustering_enable \
-  -no_insertion_delay \
-  -dont_use_dummy_load
+proc build_hclk_trunk {net} {
+  global clock_root_buffer clock_buffers clock_wire_unit
+  clock_tree_synthesis \
+    -clk_nets $net \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -wire_unit $clock_wire_unit \
+    -sink_clustering_enable \
+    -no_insertion_delay \
+    -dont_use_dummy_load
+}
+build_hclk_trunk $hclk_trunk
 
 # trunk drivers and the clock mux at the clock pins
 # the tree builder leaves the drivers of its root nets among their loads, so
 # they are moved to the ports, to keep the port nets short
-foreach net $trunk_nets {
-  move_beside_port [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst] vclk
+proc place_trunk_drivers {trunk_nets clock_mux hclk_trunk} {
+  foreach net $trunk_nets {
+    move_beside_port [[[[ord::get_db_block] findNet $net] getFirstOutput] getInst] vclk
+  }
+  move_beside_port [sta::sta_to_db_inst $clock_mux] hclk
+  move_beside_port [[[[ord::get_db_block] findNet $hclk_trunk] getFirstOutput] getInst] hclk
 }
-move_beside_port [sta::sta_to_db_inst $clock_mux] hclk
-move_beside_port [[[[ord::get_db_block] findNet $hclk_trunk] getFirstOutput] getInst] hclk
+place_trunk_drivers $trunk_nets $clock_mux $hclk_trunk
 
 # gate slew at the tree stage
 # each gate over the target at its direct loads is sized up or cloned here,
@@ -146,6 +157,31 @@ foreach round {1 2} {
   puts [format "gate slew round %d: %d gates over %d ps, worst %.1f ps; %d sized up, %d cloned" \
     $round $over $tree_gate_slew_target_ss $worst $sized $cloned]
 }
+estimate_parasitics -placement
+puts $gate_slew [format "after: worst %.1f ps" [worst_gate_slew]]
+
+# trunks again, for the gates as the step left them
+# the step moves each cloned gate and its clone to the centres of their
+# loads and adds clones, after the trunks were clustered: in run 20's tree
+# a trunk leaf buffer drove 11 gates over 105 um of net (clustered for 8
+# within 30 um), with 105 ps of slew and 80 ps of delay at the latest gate,
+# and the mean arrival at the gates' clock pins rose from 347.5 to 376.2 ps.
+# The trunks' buffers are taken out and the trunks built again on the final
+# gates; a last round of the step takes what the new trunks' slew moves.
+set removed 0
+foreach net $trunk_nets {
+  incr removed [remove_trunk_buffers $net]
+}
+incr removed [remove_trunk_buffers $hclk_trunk]
+puts $gate_slew "trunks rebuilt: $removed buffers taken out"
+build_vclk_trunks $trunk_nets
+build_hclk_trunk $hclk_trunk
+place_trunk_drivers $trunk_nets $clock_mux $hclk_trunk
+estimate_parasitics -placement
+lassign [repair_gate_slew $tree_gate_slew_target_ss $gate_sizes $gate_slew] over worst sized cloned
+puts $gate_slew [format "after the new trunks: %d gates over, worst %.1f ps; %d sized up, %d cloned" $over $worst $sized $cloned]
+puts [format "gate slew after the new trunks: %d gates over %d ps, worst %.1f ps; %d sized up, %d cloned" \
+  $over $tree_gate_slew_target_ss $worst $sized $cloned]
 estimate_parasitics -placement
 puts $gate_slew [format "after: worst %.1f ps" [worst_gate_slew]]
 close $gate_slew
