@@ -171,6 +171,74 @@ for {set round 0} {$round < 5} {incr round} {
 }
 puts $summary "hold swaps $hold_swaps"
 
+# slew at SS by the same kind of swap: the driver of each net with a pin
+# over the slew limit becomes LVT where it is RVT, and goes back when that
+# leaves the pin's slew as it was or costs setup or hold beyond the margins.
+# Run 21's repair stage ended with 3 pins over 320 ps after its full route
+# (worst 332.0 ps), which the swaps above do not look at.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin slew]} {
+      lappend pins [list $pin $slew]
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: slew line not read: $line"
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco: [llength $pins] slew violators read, [sta::max_slew_violation_count] counted"
+  }
+  return $pins
+}
+proc pin_slew {name} {
+  set pin [get_pins $name]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set slew_swaps 0
+set slew_swapped {}
+foreach entry [slew_violators] {
+  lassign $entry name slew_before
+  set pin [get_pins $name]
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    puts $summary "slew: $name has no single driving cell, left as it is"
+    continue
+  }
+  set inst [find_eco_inst $block [get_full_name [get_cells -of_objects $drivers]]]
+  if {[lsearch -exact $slew_swapped [$inst getName]] >= 0} {
+    puts $summary [format "slew: %s %.1f ps before, its driver %s swapped above: %.1f ps" $name $slew_before [$inst getName] [pin_slew $name]]
+    continue
+  }
+  if {[clock_cell $inst] || ![regexp {^(.+)_R$} [[$inst getMaster] getName] -> cell]} {
+    puts $summary "slew: $name driven by [$inst getName] ([[$inst getMaster] getName]), not an RVT data cell, left as it is"
+    continue
+  }
+  set faster [[ord::get_db] findMaster ${cell}_L]
+  if {$faster eq "NULL"} {
+    continue
+  }
+  set slower [$inst getMaster]
+  set before [pin_slew $name]
+  set setup_before [setup_wns]
+  set hold_before [hold_wns]
+  $inst swapMaster $faster
+  set after [pin_slew $name]
+  if {$after >= $before
+      || ([setup_wns] < $eco_setup_margin_ps && [setup_wns] < $setup_before)
+      || ([hold_wns] < $eco_hold_margin_ps && [hold_wns] < $hold_before)} {
+    $inst swapMaster $slower
+    puts $summary [format "slew: %s %.1f ps, %s to %s kept back (%.1f ps)" $name $before [$inst getName] ${cell}_L $after]
+  } else {
+    incr slew_swaps
+    lappend slew_swapped [$inst getName]
+    puts $summary [format "slew: %s %.1f ps, %s to %s: %.1f ps" $name $before [$inst getName] ${cell}_L $after]
+  }
+}
+puts $summary "slew swaps $slew_swaps"
+
 # every change must be a swap between flavours of one cell
 set swaps 0
 foreach inst [$block getInsts] {
