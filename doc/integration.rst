@@ -9,11 +9,13 @@ and modes are those of the Rysyn-MVM interface document and the Rysyn-MVM
 specification, which this note does not repeat.
 
 The views in ``views/`` and every figure below come from the final database
-of run 20 of the run records, a clean checkout of commit 94909b3 (RTL frozen
-at c8a66d9) built with ``make signoff``. Figures of another run name it.
-The ``signoff`` command gives SIGNOFF PASS on these files; the block's own
-checks of clock insertion, final utilization and the models' insertion
-window fail, and those open items of the README apply to these views. A later database gives new views
+of run 21 of the run records, a clean checkout of commit 1d058b7 (RTL frozen
+at c8a66d9) built with ``make signoff``, whose ECO stage and the stages after
+it ran again on the same build at commit f198bf9. Figures of another run
+name it. The ``signoff`` command fails these files on one item, hold in
+``shift`` at ``scan_in[0]`` (Scan, below); the block's own checks of the
+latest clock insertion and the models' insertion window fail by 5.2 and
+3.0 ps, and those open items of the README apply to these views. A later database gives new views
 by the same make target, and its figures replace the ones given here.
 
 Views
@@ -71,7 +73,7 @@ same file. The macros have no layout in the kit and stay empty cells in the
 GDS, judged by their LEF pins. The order of the flip-flops in the scan
 definition is traced on the database alone, and no other tool reads it back.
 
-``make signoff`` built the views of run 20 (each model session about three
+``make signoff`` built the views of run 21 (each model session about three
 minutes at 12 threads) and ran ``handoff-checks`` at three threads
 beside sign-off, with these results:
 
@@ -88,12 +90,12 @@ beside sign-off, with these results:
      - passes: 399 pins with equal shapes in the LEF and the DEF, 130 west,
        131 east and 136 south, 22 straps of each supply on M9
    * - Netlist
-     - passes: 156,273 cells, each on ``VDD`` and ``VSS``
+     - passes: 153,133 cells, each on ``VDD`` and ``VSS``
    * - SDC, ``func`` and ``capture``
-     - passes: setup +14.05 ps and hold +28.20 ps at SS, no violating
+     - passes: setup +19.18 ps and hold +30.05 ps at SS, no violating
        endpoint, equal in OpenSTA and in the writing session
    * - SDC, ``shift``
-     - passes: setup +3.57 ps and hold +17.26 ps at SS, no violating
+     - passes: setup +13.48 ps and hold +8.53 ps at SS, no violating
        endpoint, equal in both
    * - Scan definition
      - passes: 16 chains of 1124 to 1132 flip-flops, flushed and shifted
@@ -160,19 +162,19 @@ its M9 pins, is:
      - VSS
      - Source
    * - Functional peak workload
-     - 0.91%
-     - 1.01%
-     - sign-off ``ir``, run 20
+     - 0.92%
+     - 0.94%
+     - sign-off ``ir``, run 21
    * - Shift, worst group
-     - 1.35% (group 3; the other groups 0.67% to 1.14%)
-     - 1.41% (group 1; the others 0.71% to 1.09%)
-     - own check ``check-shift-ir``, run 20
+     - 1.35% (group 3; the other groups 0.66% to 1.14%)
+     - 1.42% (group 1; the others 0.69% to 1.09%)
+     - own check ``check-shift-ir``, run 21
 
 Static drop is linear in current, so at 1.25 times functional peak the block
-takes 1.14% of VDD and 1.26% of VSS, and the chip's grid and bumps may drop
-at most 1.86% on VDD and 1.74% on VSS at that power, within the limit of the
+takes 1.15% of VDD and 1.18% of VSS, and the chip's grid and bumps may drop
+at most 1.85% on VDD and 1.82% on VSS at that power, within the limit of the
 specification's Power and bumps section. In shift the chip's part is the
-limit less 1.35% on VDD and 1.41% on VSS. Run 19's 9.997% in shift came from
+limit less 1.35% on VDD and 1.42% on VSS. Run 19's 9.997% in shift came from
 a rail above queue macro 1 without vias to M5, which the grid of commit
 7db3c69 mended.
 The macro power behind the functional figure is the requirements' per-macro
@@ -185,7 +187,7 @@ Each clock enters at its pin and reaches every register through the block's
 own tree, so the chip drives the pin and closes its tree to the pin. The port
 budgets count from the mean clock arrival at the block's registers, and the
 neighbouring units close their trees to the same figure, as the
-specification's Timing section requires. The arrivals of run 20's tree are:
+specification's Timing section requires. The arrivals of run 21's tree are:
 
 .. list-table::
    :header-rows: 1
@@ -196,26 +198,26 @@ specification's Timing section requires. The arrivals of run 20's tree are:
      - FF
      - Window
    * - Mean over every register
-     - 360.2 ps
-     - 229.5 ps
+     - 325.4 ps
+     - 209.4 ps
      -
    * - The 707 port registers
-     - 350.0 to 377.1 ps
-     - 220.6 to 240.2 ps
-     - SS 270 to 350 ps, FF 172.0 to 223.0 ps
+     - 315.7 to 339.8 ps
+     - 205.5 to 220.8 ps
+     - SS 270 to 350 ps, FF 173.8 to 225.2 ps
    * - Latest register
-     - 381.6 ps
-     - 245.6 ps
+     - 355.2 ps
+     - 231.3 ps
      -
 
-The FF window is the SS window scaled by 0.637, the tree's own ratio of FF to
-SS mean arrival. The port registers lie outside their window at SS (all
-707) and at FF (691 of them), and the insertion at SS exceeds the
-specification's limit; both are open items of the README. The neighbours
-must therefore not close to the specification's window but to the block's
-reference arrivals below, until the tree is mended. The skew is 45.6 ps at
-SS and 31.6 ps at FF. ``hclk`` arrives at 263.7 ps mean at SS and 163.7 ps
-at FF (own check ``check-clock-tree``, run 20). These arrivals include the
+The FF window is the SS window scaled by 0.644, the tree's own ratio of FF to
+SS mean arrival. The port registers lie inside their window at both corners,
+so the neighbours close their trees to the specification's window. The
+latest register, ``u_fetch.u_issue.queue_bank[3].slot[2].entry[23]``, lies
+5.2 ps over the specification's insertion limit at SS, an open item of the
+README; it is not a port register. The skew is 54.8 ps at SS and 38.2 ps at
+FF. ``hclk`` arrives at 263.3 ps mean at SS and 163.0 ps at FF (own check
+``check-clock-tree``, run 21). These arrivals include the
 ten macro clock pins, whose timing views are typical only, so the FF figures
 are estimates.
 
@@ -230,20 +232,20 @@ SDC names, whose arrival the Liberty model check uses:
      - Reference register
      - Arrival, late and early
    * - ``vclk``, SS
-     - ``u_resolve.slot_half[1].square_y4[103]``
-     - 355.6 and 338.9 ps
+     - ``u_cluster.slot[3].carry[166]``
+     - 322.1 and 302.8 ps
    * - ``hclk``, SS
-     - ``u_config.u_ahb.rend_foot[31]``
-     - 267.2 and 249.2 ps
+     - ``u_config.u_ahb.rend_scale[60]``
+     - 267.1 and 248.7 ps
    * - ``vclk``, FF
-     - ``u_cluster.slot[0].sum[26]``
-     - 229.4 and 217.3 ps
+     - ``u_fetch.u_issue.queue_bank[3].slot[2].entry[73]``
+     - 208.9 and 197.8 ps
    * - ``hclk``, FF
-     - ``u_config.u_ahb.rend_foot[15]``
-     - 166.2 and 156.8 ps
+     - ``u_config.u_ahb.stripe_x0[6]``
+     - 165.7 and 155.7 ps
 
 These arrivals are without derates, as the models are. They come from the
-model sessions of run 20's database.
+model sessions of run 21's database.
 
 Timing models
 -------------
@@ -278,7 +280,7 @@ must then equal the flat slack of the session that wrote the model, without
 derates on either side, within 2 ps. The ``func`` model's ``vclk`` insertion,
 from its earliest to its latest register, must lie in the window of the
 Clocks section. At FF the check scales the SS window by the model's own ratio
-of FF to SS insertion (earliest plus latest), which is 0.684 on this
+of FF to SS insertion (earliest plus latest), which is 0.653 on this
 database.
 
 .. list-table::
@@ -293,31 +295,31 @@ database.
    * - ``func``, SS
      - 335
      - 0.00 ps
-     - 268.2 to 388.9 ps, outside 270 to 350 ps (fails)
-     - 56.8 ps
+     - 280.8 to 353.0 ps, outside 270 to 350 ps (fails)
+     - 56.0 ps
    * - ``func``, FF
      - 335
      - 0.00 ps
-     - 179.4 to 270.2 ps, outside 184.8 to 239.5 ps (fails)
-     - 34.2 ps
+     - 182.2 to 231.5 ps, outside 176.3 to 228.5 ps (fails)
+     - 33.3 ps
    * - ``shift``, SS
      - 5
      - 0.00 ps
-     - 247.3 to 388.9 ps, no window
-     - 34.3 ps
+     - 246.1 to 336.8 ps, no window
+     - 34.6 ps
    * - ``shift``, FF
      - 5
      - 0.00 ps
-     - 153.4 to 252.4 ps, no window
-     - 21.4 ps
+     - 152.8 to 226.8 ps, no window
+     - 21.3 ps
 
 Note that the output arcs agree by construction, since their tables are
 pinned to the flat arrivals, so for outputs the check shows only that the
 load and the two libraries are read as intended. The input arcs are the
 tool's own and agree within 0.005 ps. The model's ``vclk`` insertion runs
-from the earliest to the latest of all registers and macros. Both ends miss
-the window at both corners, which is the open insertion item of the clock
-tree, so ``make handoff`` builds every view and fails in ``handoff-checks``
+from the earliest to the latest of all registers and macros. Its latest end
+misses the window by 3.0 ps at both corners, which is the open insertion
+item of the clock tree, so ``make handoff`` builds every view and fails in ``handoff-checks``
 on ``model_func_SS`` and ``model_func_FF`` alone.
 
 In ``shift`` every scan flip-flop takes its group's clock, which is generated
@@ -352,7 +354,7 @@ the 4 ns port budget at SS and FF, with 5% derates. It also states the rules
 for ``scan_en``, the phase ring and ``scan_phase``. The flush testbench reads
 it and shifts every chain of the final netlist against it.
 
-On run 20's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
+On run 21's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
 The slacks in the definition come from the shift model sessions, which time
 the ports without the specification's port driver, clock pins included.
 Their worst figures are:
@@ -365,26 +367,28 @@ Their worst figures are:
      - Worst setup slack
      - Worst hold slack
    * - ``scan_in``, SS
-     - 5.763 ns
-     - 0.014 ns
+     - 5.775 ns
+     - 0.005 ns
    * - ``scan_in``, FF
      - 5.847 ns
-     - -0.001 ns (``scan_in[1]``)
+     - -0.008 ns (``scan_in[0]``)
    * - ``scan_out``, SS
-     - 5.434 ns
-     - 0.093 ns
+     - 5.447 ns
+     - 0.120 ns
    * - ``scan_out``, FF
-     - 5.665 ns
-     - 0.022 ns
+     - 5.672 ns
+     - 0.043 ns
 
-On run 20, ``scan_in[1]`` misses hold at FF by 1 ps in the definition's
-terms (no driving cell, 5% derates); sign-off, with the specification's
-port driver, reads +0.9 ps from ``scan_in[1]``. Every other scan port meets
-hold at both corners. The margins at FF are small, so the chip's side of
-the 4 ns budget must not take hold margin from the block; on ``scan_in[1]``
-the chip must give 1 ps more than its budget's hold.
+On run 21, ``scan_in[0]`` misses hold at FF by 8 ps in the definition's
+terms (no driving cell, 5% derates), and sign-off, with the specification's
+port driver, reads -5.96 ps at FF and -0.15 ps at TT on the same path, into
+``u_fetch.bank[4].u_bank.read_data[3]``: an open item of the README. Every
+other scan port meets hold at both corners. Until the block mends it, the
+chip must give ``scan_in[0]`` 8 ps more than its budget's hold at FF, and
+the chip's side of the 4 ns budget must not take hold margin from the block
+on any scan port.
 
 Test power in shift, with random scan data at half toggle and each group's
-charge spread over the 2.5 ns before the next group's edge, is 26.2, 34.4,
-26.2 and 34.4 mW for groups 0 to 3 at SS (own check, run 20). The macros take
+charge spread over the 2.5 ns before the next group's edge, is 25.2, 33.4,
+25.2 and 33.4 mW for groups 0 to 3 at SS (own check, run 21). The macros take
 no clock in shift.

@@ -470,3 +470,66 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - drc, lvs, routing pass
      - 156,263 cells placed, 21,877 um2 of cells
+   * - test
+     - 1d058b7 (RTL c8a66d9), tree stage alone on run 20's stitched database
+     - clock tree, repaired (balancing target fixed, trunks built again after the gate step)
+     - 0.1
+     - 0.0
+     - 7.7
+     - not routed
+     - not run
+     - 157,686 instances
+   * - 21
+     - 1d058b7 (RTL c8a66d9), clean clone, release run
+     - clock tree, repaired
+     - 0.1
+     - 0.0
+     - 7.7
+     - not routed
+     - not run
+     - 157,686 instances
+   * - 21
+     - 1d058b7 (RTL c8a66d9), clean clone, release run
+     - global routing, repaired
+     - 11.9
+     - 0.0
+     - 9.9
+     - 0
+     - not run
+     - 159,932 instances
+   * - 21
+     - 1d058b7 (RTL c8a66d9), clean clone, release run
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 violations, 1,001,105 um
+     - 159,932 instances
+   * - 21
+     - 1d058b7 (RTL c8a66d9), clean clone, release run
+     - repair stage before its changes, extracted (worst of SS and FF, hold at FF)
+     - 14.3
+     - 0.0
+     - -8.4
+     - 0
+     - full route after the repair: 0 violations, 1,001,033 um
+     - 160,337 instances after the repair
+   * - 21
+     - 1d058b7, clean clone; the ECO stage again at f198bf9 on the same build
+     - ECO stage, extracted, after 5 hold swaps and 1 slew swap (setup at SS, hold at FF)
+     - 19.2
+     - 0.0
+     - 7.0
+     - 0
+     - 0
+     - 160,337 instances
+   * - 21
+     - 1d058b7, clean clone; the ECO stage again at f198bf9 on the same build
+     - sign-off, final database (setup at SS, hold at FF)
+     - 13.5 (shift); 19.2 (func)
+     - 0.0
+     - -5.96 (shift, 1 endpoint); 7.0 (func)
+     - 0
+     - drc, lvs, routing pass
+     - 153,123 cells placed, 21,650 um2 of cells
