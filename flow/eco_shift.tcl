@@ -15,6 +15,14 @@ set corner FF
 read_db $build/8_repair_clock.odb
 read_libraries
 set ::clock_tree_built 1
+# the routed parasitics come before the constraints: the scan ports' delays
+# take as reference the register nearest the mean arrival of their group,
+# chosen while the constraints are read. On run 21's routed database at FF,
+# read before the parasitics, group 0's reference arrived at 209.8 ps, read
+# after them at 191.2 ps; sign-off's on the final database arrived at
+# 188.1 ps. With the old order this step read scan_in[0] at +12.6 ps, left it
+# alone, and sign-off read -6.0 ps
+read_spef $::env(ECO_SPEF)
 read_constraints constraints/shift.sdc
 set_propagated_clock [all_clocks]
 check_shift_gate_clocks
@@ -24,7 +32,6 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use [concat $dont_use $place_dont_use]
 # as in the shift hold stage: the macros take no clock edge in shift
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == input"]
-read_spef $::env(ECO_SPEF)
 # the step's new nets get their global routes in this session, as the
 # repair stage's own do: the repair stage's incremental global routing sees
 # only the changes of its own session, and the detailed router skips a net
