@@ -41,6 +41,23 @@ and `record` 18 of 18 against run 21's figures, and `slack` open on the
 listed shift hold miss alone. That is not SIGNOFF PASS, and not one
 `make signoff` from a clean checkout.
 
+Commit 80e26cc mends the cause of the shift hold miss: the routed shift
+step read the shift constraints before the routed parasitics, so that the
+scan ports' reference register (the one nearest its group's mean clock
+arrival, chosen while the constraints are read) was not the one that
+sign-off chooses; on run 21's routed database group 0's reference arrived
+at 209.8 ps at FF, against 191.2 ps with the parasitics read first, and the
+step read `scan_in[0]` at +12.6 ps where sign-off read -6.0 ps. Run 21's
+build ran again from the repair stage at 80e26cc (run 21b, 13:17 to 14:36
+UTC on 2026-12-25): the step buffered `scan_in[0]`, and the flow's own
+timing of its final database, read as sign-off orders it, gives shift hold
++7.3 ps at FF (0 endpoints missing; an OpenROAD session, not sign-off).
+Run 21b's views are committed as the views that the release run must
+rebuild, and the shift hold row is gone from `signoff/pending`. Run 22, a
+clean clone of 80e26cc with `make signoff THREADS=12
+SIGNOFF_ARGS=--record`, started at 13:31:38 UTC; its figures replace these
+when it ends.
+
 Pictures of run 21's final database: the routing above,
 [units](runs/run21_units.png) (registers by unit) and
 [clock tree](runs/run21_clock_tree.png) (routed clock nets, trunks red,
