@@ -9,14 +9,15 @@ and modes are those of the Rysyn-MVM interface document and the Rysyn-MVM
 specification, which this note does not repeat.
 
 The views in ``views/`` and every figure below come from the final database
-of run 21 of the run records, a clean checkout of commit 1d058b7 (RTL frozen
-at c8a66d9) built with ``make signoff``, whose ECO stage and the stages after
-it ran again on the same build at commit f198bf9. Figures of another run
-name it. The ``signoff`` command fails these files on one item, hold in
-``shift`` at ``scan_in[0]`` (Scan, below); the block's own checks of the
-latest clock insertion and the models' insertion window fail by 5.2 and
-3.0 ps, and those open items of the README apply to these views. A later database gives new views
-by the same make target, and its figures replace the ones given here.
+of run 22 of the run records, a clean checkout of commit 80e26cc (RTL frozen
+at c8a66d9) built with ``make signoff``. Figures of another run name it.
+The ``signoff`` command gave SIGNOFF PASS on these files in a second run on
+run 22's build; in run 22's own ``make signoff`` it failed ``rebuilt``
+alone, which compared them with an earlier run's views. The block's own
+checks of the latest clock insertion and the models' insertion window fail
+by 4.9 and 3.9 ps, and those open items of the README apply to these views.
+A later database gives new views by the same make target, and its figures
+replace the ones given here.
 
 Views
 -----
@@ -73,7 +74,7 @@ same file. The macros have no layout in the kit and stay empty cells in the
 GDS, judged by their LEF pins. The order of the flip-flops in the scan
 definition is traced on the database alone, and no other tool reads it back.
 
-``make signoff`` built the views of run 21 (each model session about three
+``make signoff`` built the views of run 22 (each model session about three
 minutes at 12 threads) and ran ``handoff-checks`` at three threads
 beside sign-off, with these results:
 
@@ -90,12 +91,12 @@ beside sign-off, with these results:
      - passes: 399 pins with equal shapes in the LEF and the DEF, 130 west,
        131 east and 136 south, 22 straps of each supply on M9
    * - Netlist
-     - passes: 153,133 cells, each on ``VDD`` and ``VSS``
+     - passes: 153,168 cells, each on ``VDD`` and ``VSS``
    * - SDC, ``func`` and ``capture``
-     - passes: setup +19.18 ps and hold +30.05 ps at SS, no violating
+     - passes: setup +17.39 ps and hold +30.93 ps at SS, no violating
        endpoint, equal in OpenSTA and in the writing session
    * - SDC, ``shift``
-     - passes: setup +13.48 ps and hold +8.53 ps at SS, no violating
+     - passes: setup +15.96 ps and hold +19.02 ps at SS, no violating
        endpoint, equal in both
    * - Scan definition
      - passes: 16 chains of 1124 to 1132 flip-flops, flushed and shifted
@@ -164,17 +165,17 @@ its M9 pins, is:
    * - Functional peak workload
      - 0.92%
      - 0.94%
-     - sign-off ``ir``, run 21
+     - sign-off ``ir``, run 22
    * - Shift, worst group
-     - 1.35% (group 3; the other groups 0.66% to 1.14%)
+     - 1.34% (group 3; the other groups 0.66% to 1.13%)
      - 1.42% (group 1; the others 0.69% to 1.09%)
-     - own check ``check-shift-ir``, run 21
+     - own check ``check-shift-ir``, run 22
 
 Static drop is linear in current, so at 1.25 times functional peak the block
 takes 1.15% of VDD and 1.18% of VSS, and the chip's grid and bumps may drop
 at most 1.85% on VDD and 1.82% on VSS at that power, within the limit of the
 specification's Power and bumps section. In shift the chip's part is the
-limit less 1.35% on VDD and 1.42% on VSS. Run 19's 9.997% in shift came from
+limit less 1.34% on VDD and 1.42% on VSS. Run 19's 9.997% in shift came from
 a rail above queue macro 1 without vias to M5, which the grid of commit
 7db3c69 mended.
 The macro power behind the functional figure is the requirements' per-macro
@@ -187,7 +188,7 @@ Each clock enters at its pin and reaches every register through the block's
 own tree, so the chip drives the pin and closes its tree to the pin. The port
 budgets count from the mean clock arrival at the block's registers, and the
 neighbouring units close their trees to the same figure, as the
-specification's Timing section requires. The arrivals of run 21's tree are:
+specification's Timing section requires. The arrivals of run 22's tree are:
 
 .. list-table::
    :header-rows: 1
@@ -198,26 +199,26 @@ specification's Timing section requires. The arrivals of run 21's tree are:
      - FF
      - Window
    * - Mean over every register
-     - 325.4 ps
-     - 209.4 ps
+     - 325.7 ps
+     - 209.7 ps
      -
    * - The 707 port registers
-     - 315.7 to 339.8 ps
-     - 205.5 to 220.8 ps
-     - SS 270 to 350 ps, FF 173.8 to 225.2 ps
+     - 315.3 to 340.1 ps
+     - 205.2 to 220.8 ps
+     - SS 270 to 350 ps, FF 173.8 to 225.3 ps
    * - Latest register
-     - 355.2 ps
+     - 354.9 ps
      - 231.3 ps
      -
 
 The FF window is the SS window scaled by 0.644, the tree's own ratio of FF to
 SS mean arrival. The port registers lie inside their window at both corners,
 so the neighbours close their trees to the specification's window. The
-latest register, ``u_fetch.u_issue.queue_bank[3].slot[2].entry[23]``, lies
-5.2 ps over the specification's insertion limit at SS, an open item of the
-README; it is not a port register. The skew is 54.8 ps at SS and 38.2 ps at
-FF. ``hclk`` arrives at 263.3 ps mean at SS and 163.0 ps at FF (own check
-``check-clock-tree``, run 21). These arrivals include the
+latest register, ``u_fetch.u_issue.queue_bank[1].slot[3].entry[25]``, lies
+4.9 ps over the specification's insertion limit at SS, an open item of the
+README; it is not a port register. The skew is 53.1 ps at SS and 38.4 ps at
+FF. ``hclk`` arrives at 263.7 ps mean at SS and 163.2 ps at FF (own check
+``check-clock-tree``, run 22). These arrivals include the
 ten macro clock pins, whose timing views are typical only, so the FF figures
 are estimates.
 
@@ -232,20 +233,20 @@ SDC names, whose arrival the Liberty model check uses:
      - Reference register
      - Arrival, late and early
    * - ``vclk``, SS
-     - ``u_cluster.slot[3].carry[166]``
-     - 322.1 and 302.8 ps
+     - ``u_cluster.slot[6].sum[48]``
+     - 322.0 and 303.4 ps
    * - ``hclk``, SS
-     - ``u_config.u_ahb.rend_scale[60]``
-     - 267.1 and 248.7 ps
+     - ``u_config.u_ahb.rend_col_first[5]``
+     - 269.4 and 246.7 ps
    * - ``vclk``, FF
-     - ``u_fetch.u_issue.queue_bank[3].slot[2].entry[73]``
-     - 208.9 and 197.8 ps
+     - ``u_resolve.slot_half[1].square_x4[130]``
+     - 208.5 and 198.8 ps
    * - ``hclk``, FF
-     - ``u_config.u_ahb.stripe_x0[6]``
-     - 165.7 and 155.7 ps
+     - ``u_config.u_ahb.rend_col_last[45]``
+     - 166.8 and 155.0 ps
 
 These arrivals are without derates, as the models are. They come from the
-model sessions of run 21's database.
+model sessions of run 22's database.
 
 Timing models
 -------------
@@ -280,7 +281,7 @@ must then equal the flat slack of the session that wrote the model, without
 derates on either side, within 2 ps. The ``func`` model's ``vclk`` insertion,
 from its earliest to its latest register, must lie in the window of the
 Clocks section. At FF the check scales the SS window by the model's own ratio
-of FF to SS insertion (earliest plus latest), which is 0.653 on this
+of FF to SS insertion (earliest plus latest), which is 0.652 on this
 database.
 
 .. list-table::
@@ -295,22 +296,22 @@ database.
    * - ``func``, SS
      - 335
      - 0.00 ps
-     - 280.8 to 353.0 ps, outside 270 to 350 ps (fails)
-     - 56.0 ps
+     - 280.5 to 353.9 ps, outside 270 to 350 ps (fails)
+     - 54.6 ps
    * - ``func``, FF
      - 335
      - 0.00 ps
-     - 182.2 to 231.5 ps, outside 176.3 to 228.5 ps (fails)
-     - 33.3 ps
+     - 182.0 to 231.5 ps, outside 175.9 to 228.1 ps (fails)
+     - 32.6 ps
    * - ``shift``, SS
      - 5
      - 0.00 ps
-     - 246.1 to 336.8 ps, no window
+     - 246.3 to 336.8 ps, no window
      - 34.6 ps
    * - ``shift``, FF
      - 5
      - 0.00 ps
-     - 152.8 to 226.8 ps, no window
+     - 152.9 to 226.7 ps, no window
      - 21.3 ps
 
 Note that the output arcs agree by construction, since their tables are
@@ -318,7 +319,7 @@ pinned to the flat arrivals, so for outputs the check shows only that the
 load and the two libraries are read as intended. The input arcs are the
 tool's own and agree within 0.005 ps. The model's ``vclk`` insertion runs
 from the earliest to the latest of all registers and macros. Its latest end
-misses the window by 3.0 ps at both corners, which is the open insertion
+misses the window by 3.9 ps at SS and 3.4 ps at FF, which is the open insertion
 item of the clock tree, so ``make handoff`` builds every view and fails in ``handoff-checks``
 on ``model_func_SS`` and ``model_func_FF`` alone.
 
@@ -354,7 +355,7 @@ the 4 ns port budget at SS and FF, with 5% derates. It also states the rules
 for ``scan_en``, the phase ring and ``scan_phase``. The flush testbench reads
 it and shifts every chain of the final netlist against it.
 
-On run 21's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
+On run 22's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
 The slacks in the definition come from the shift model sessions, which time
 the ports without the specification's port driver, clock pins included.
 Their worst figures are:
@@ -367,28 +368,26 @@ Their worst figures are:
      - Worst setup slack
      - Worst hold slack
    * - ``scan_in``, SS
-     - 5.775 ns
-     - 0.005 ns
+     - 5.777 ns
+     - 0.014 ns
    * - ``scan_in``, FF
-     - 5.847 ns
-     - -0.008 ns (``scan_in[0]``)
+     - 5.848 ns
+     - 0.005 ns (``scan_in[9]``)
    * - ``scan_out``, SS
-     - 5.447 ns
-     - 0.120 ns
+     - 5.445 ns
+     - 0.126 ns
    * - ``scan_out``, FF
      - 5.672 ns
      - 0.043 ns
 
-On run 21, ``scan_in[0]`` misses hold at FF by 8 ps in the definition's
-terms (no driving cell, 5% derates), and sign-off, with the specification's
-port driver, reads -5.96 ps at FF and -0.15 ps at TT on the same path, into
-``u_fetch.bank[4].u_bank.read_data[3]``: an open item of the README. Every
-other scan port meets hold at both corners. Until the block mends it, the
-chip must give ``scan_in[0]`` 8 ps more than its budget's hold at FF, and
-the chip's side of the 4 ns budget must not take hold margin from the block
-on any scan port.
+Every scan port meets hold at both corners, in the definition's terms (no
+driving cell, 5% derates) and in sign-off's (with the specification's port
+driver: ``shift`` hold +7.2 ps at FF, +17.3 ps at TT, run 22). Run 21's miss
+at ``scan_in[0]`` (-5.96 ps at FF in sign-off) is closed. The margin is a
+few picoseconds at FF, so the chip's side of the 4 ns budget must not take
+hold margin from the block on any scan port.
 
 Test power in shift, with random scan data at half toggle and each group's
 charge spread over the 2.5 ns before the next group's edge, is 25.2, 33.4,
-25.2 and 33.4 mW for groups 0 to 3 at SS (own check, run 21). The macros take
+25.2 and 33.4 mW for groups 0 to 3 at SS (own check, run 22). The macros take
 no clock in shift.

@@ -533,3 +533,75 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - drc, lvs, routing pass
      - 153,123 cells placed, 21,650 um2 of cells
+   * - 21b
+     - 80e26cc on run 21's build, from the repair stage
+     - repair stage before its changes, extracted (worst of SS and FF, hold at FF)
+     - 14.3
+     - 0.0
+     - -8.4
+     - 0
+     - full route after the repair: 0 violations, 1,001,084 um
+     - 160,338 instances after the repair
+   * - 21b
+     - 80e26cc on run 21's build, from the repair stage
+     - ECO stage, extracted, after 6 hold swaps and 1 slew swap (setup at SS, hold at FF)
+     - 17.4
+     - 0.0
+     - 6.2
+     - 0
+     - 0
+     - views committed in fd37490; sign-off not run
+   * - 22
+     - 80e26cc (RTL c8a66d9), clean clone, release run
+     - clock tree and global routing, repaired
+     - 0.1; 11.9
+     - 0.0
+     - 7.7; 9.9
+     - 0
+     - not run
+     - as run 21 (tree database equal; one net's guides differ)
+   * - 22
+     - 80e26cc (RTL c8a66d9), clean clone, release run
+     - detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 violations, 1,001,060 um
+     - 159,932 instances
+   * - 22
+     - 80e26cc (RTL c8a66d9), clean clone, release run
+     - repair stage before its changes, extracted (worst of SS and FF, hold at FF)
+     - 18.6
+     - 0.0
+     - -7.9
+     - 0
+     - full route after the repair: 0 violations, 1,001,161 um
+     - 160,372 instances after the repair
+   * - 22
+     - 80e26cc (RTL c8a66d9), clean clone, release run
+     - ECO stage, extracted, after 3 hold swaps and 1 slew swap (setup at SS, hold at FF)
+     - 17.4
+     - 0.0
+     - 7.9
+     - 0
+     - 0
+     - 160,372 instances
+   * - 22
+     - 80e26cc, clean clone moved to fd37490 (views only)
+     - sign-off, final database (setup at SS, hold at FF)
+     - 16.0 (shift); 17.4 (func)
+     - 0.0
+     - 7.2 (shift); 7.7 (func)
+     - 0
+     - drc, lvs, routing pass
+     - 153,158 cells placed, 21,652 um2 of cells
+   * - 22
+     - 8cb5c9a on run 22's build (its views and csv), second sign-off
+     - sign-off, final database (setup at SS, hold at FF): SIGNOFF PASS, 30 passed
+     - 16.0 (shift); 17.4 (func)
+     - 0.0
+     - 7.2 (shift); 7.7 (func)
+     - 0
+     - drc, lvs, routing pass
+     - rebuilt 10 of 10, record 18 of 18
