@@ -12,7 +12,7 @@ routed shift step of the repair stage alone (``flow/eco_shift.tcl``,
 commit 80e26cc). While it ran, the clone was moved with ``git pull`` to
 fd37490, which changes no flow file: it commits the views of run 21b
 (below) and takes the shift hold row out of ``signoff/pending``. The pull
-came at 14:45, while the run was in detailed routing, before the views and
+came at 14:39, while the run was in detailed routing, before the views and
 sign-off steps.
 
 Diagnosis of run 21's shift hold miss
