@@ -187,7 +187,7 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.md5 | $(LIBS)
 # slew and hold buffers in func at both corners, placed among the routed
 # cells, with every signal net then routed again in full; then setup and hold by
 # threshold swaps that keep the wires
-$(BUILD)/8_repair.md5: $(BUILD)/8_route.odb flow/extract.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_repair.tcl \
+$(BUILD)/8_repair.md5: $(BUILD)/8_route.odb flow/extract.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_repair.tcl flow/eco_reroute.tcl \
   constraints/shift.sdc $(ROUTE_SETTINGS) FORCE
 	$(stamp)
 
@@ -198,6 +198,7 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.md5 | $(LIBS)
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_shift)$(OPENROAD) -log $(LOGS)/8_repair_shift.log flow/eco_shift.tcl
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef \
 	  $(call timed,8_repair)$(OPENROAD) -log $(LOGS)/8_repair.log flow/eco_repair.tcl
+	$(STAGE_ENV) $(call timed,8_repair_route)$(OPENROAD) -log $(LOGS)/8_repair_route.log flow/eco_reroute.tcl
 	rm -f $(BUILD)/8_route.spef
 
 $(BUILD)/8_eco.md5: $(BUILD)/8_repair.odb flow/eco.tcl $(ROUTE_SETTINGS) FORCE

@@ -1,8 +1,8 @@
 # repair on the routed design, before the threshold swaps of the ECO stage:
 # hold buffers at every corner and slew repair in func, placed among the
-# routed cells; then every signal net is routed again in full from the
-# repaired global routing guides. Threshold swaps alone leave what needs
-# a buffer: run 16 ended its ECO with hold -6.2 ps at FF on 16 AHB data inputs
+# routed cells; then every signal net loses its wires, and the routing step
+# (flow/eco_reroute.tcl) routes them again in full. Threshold swaps alone
+# leave what needs a buffer: run 16 ended its ECO with hold -6.2 ps at FF on 16 AHB data inputs
 # into u_config.u_ahb, and 9 pins over the slew limit, worst 341.0 ps.
 source flow/common.tcl
 source flow/route_settings.tcl
@@ -165,14 +165,9 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# every signal net loses its wires and is routed again in full from the
-# repaired global routing guides, as in the routing stage. Routing only the
-# changed nets around the kept wires stopped in the router's third pass with
-# DRT-1231 (a scan input of a flip-flop that the repair had not changed,
-# found without an access point) once in run 17 and three times in run 18,
-# also after pin_access for every pin and after routing the named pins' nets
-# again; the cause is not known. The full route of the same repaired
-# database in run 18 passed every pass and ended with 0 violations.
+# every signal net loses its wires and is routed again in full, in a session
+# of its own (the repair stage's routing step), from a full pin access and
+# global route of the repaired placement, as in the routing stage
 set all_nets 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -182,36 +177,25 @@ foreach net [$block getNets] {
   dict set touched [$net getName] 1
   incr all_nets
 }
-puts $summary "wires removed from $all_nets nets; every signal net routed again from its guides"
-flush $summary
-detailed_route \
-  -output_drc $reports/eco_repair_drc.rpt \
-  -droute_end_iter $route_iterations \
-  -save_guide_updates \
-  -verbose 1
-set violations 0
-if {[file exists $reports/eco_repair_drc.rpt]} {
-  set report [open $reports/eco_repair_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
-puts $summary "detailed route violations $violations"
+puts $summary "wires removed from $all_nets nets; every signal net routed again in the routing step"
 
-# every net that had wires, and every net routed again here, has wires
-set open_nets {}
+# the nets that must have wires after the routing step: every net that had
+# wires, and every net that this step touched, of two pins or more
+set must_route 0
+set names [open $build/8_repair_nets.txt w]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+  if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {([dict exists $before_wired $name] || [dict exists $touched $name])
       && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend open_nets $name
+    puts $names $name
+    incr must_route
   }
 }
-if {[llength $open_nets] > 0} {
-  error "eco repair: [llength $open_nets] nets have no wires: [lrange $open_nets 0 9]"
-}
+close $names
+puts $summary "nets to be routed $must_route"
 close $summary
 
-write_db $build/8_repair.odb
+write_db $build/8_repair_placed.odb
