@@ -164,13 +164,19 @@ their read-back checks, except the insertion window below; `rebuilt` and
 
 Open, each with its figure in `signoff/pending` where it is an own item:
 
-- One `make signoff` from a clean checkout cannot pass `rebuilt` as the
-  flow stands: the flow repeats exactly up to the tree stage, but run 22's
-  global routing guides differed from run 21's on one net from equal
-  inputs, and every later database and view differed with them. The
-  committed views can only come from an earlier run. What breaks the repeat
-  in the global routing stage at 12 threads is not known (two scratch runs
-  of its first two steps at two threads gave equal guides); see the record.
+- One `make signoff` from a clean checkout with SIGNOFF PASS is not yet
+  shown. Runs 21 and 22 differed from global routing on: their placements
+  were equal, but the global routing stage's incremental guides differ on
+  one net from run to run (seven trials, at one thread as at twelve, with
+  address randomization off alike), and every later database and view
+  differed with them. Since af941bf the routing stage and the repair
+  stage's new routing step route from a full pin access and global route
+  of the final placement in a session of their own. Run 23 and a second
+  route from another global routing database gave equal guides, equal
+  routed DEF and equal extraction, and the repair stage's placement steps
+  gave equal DEF (record: [runs/run23_repeat.rst](runs/run23_repeat.rst)).
+  The repair stage's routing step, the ECO and final stages and the views
+  were not run twice; a clean run of the current commit is the test.
 - Clock insertion at SS: the latest `vclk` register,
   `u_fetch.u_issue.queue_bank[1].slot[3].entry[25]`, lies at 354.9 ps
   against 350 ps (run 22; run 21: 355.2 ps; run 20: 381.6 ps; run 16:
@@ -257,7 +263,8 @@ balances the gates' mean sink arrivals to the first round's latest gate,
 a fixed target. The `repair`
 stage runs `flow/extract.tcl`, `flow/eco_clock.tcl` (the same gate step at
 66 ps on the extracted wires), `flow/eco_shift.tcl` and
-`flow/eco_repair.tcl` on the routed database, and `flow/eco.tcl` swaps
+`flow/eco_repair.tcl` on the routed database, then `flow/eco_reroute.tcl`
+routes every signal net again, and `flow/eco.tcl` swaps
 thresholds after it, for setup, hold and slew, keeping every wire. Both shift stages stop if a clock gate named for a
 shift group lacks that group's generated clock under
 `constraints/shift.sdc`, which selects the gates by name. `make handoff` writes the GDS, the LEF abstract, Liberty
@@ -277,7 +284,12 @@ checkpoint each (`1_synth.v`, `2_floorplan.odb`, `3_pdn.odb`, `4_place.odb`,
 `5_scan.odb`, `6_cts.odb`, `7_groute.odb`, `8_route.odb`, `8_repair.odb`,
 `8_eco.odb`, `9_final.odb`), and a stage runs again only when the content of its inputs
 changes. `THREADS` sets the thread count (4 by default, 8 in CI); a run
-repeats exactly only at the same count.
+repeats exactly only at the same count. The detailed router works from a
+full pin access and global route of the final placement, made in its own
+session, because the global routing stage's incremental guides do not
+repeat from run to run; the databases of the stages from global routing
+on still differ in their pin access data, so a repeat is judged on their
+DEF, SPEF and views.
 
 | Folder | Contents |
 |---|---|
