@@ -125,6 +125,17 @@ second route (from q2's):
      - equal but for the date line
      - equal but for the date line
 
+The second clone then ran the repair stage's steps up to the routing step
+(extraction, the routed clock step, the routed shift step and the repair
+step, 12 threads, 22:20 to 22:30), beside run 23's own
+routing step. Their databases written as DEF equal run 23's
+(``8_repair_clock``, ``8_repair_shift``, ``8_repair_placed``), and so do
+the steps' reports (``eco_clock.txt``, ``eco_shift.txt``,
+``eco_repair.txt`` before the routing step's lines) and the list of nets
+to be routed (154,804). The second clone's routing step was not run: it
+would have had to wait for run 23's, and the session's time did not allow
+both.
+
 The databases themselves still differ (by their pin access data, as
 above), so the repeat is judged on the DEF and SPEF, which carry what
 the later stages and sign-off read.
