@@ -139,3 +139,58 @@ both.
 The databases themselves still differ (by their pin access data, as
 above), so the repeat is judged on the DEF and SPEF, which carry what
 the later stages and sign-off read.
+
+Run 23's result
+---------------
+
+After its routing stage, run 23 ran the repair stage (extraction 49 s,
+clock step 65 s, shift step 151 s, repair step 306 s, routing step 5175 s
+of which 41 minutes held; 48.95 GB peak), the ECO stage (161 s), the final
+stage (368 s), the GDS, the views, the own checks and sign-off with
+``--record``. ``make`` returned at 23:50 with exit 2.
+
+- Repair step, on the routed and extracted database: setup +18.2 ps at SS,
+  hold -16.2 ps at FF (6 endpoints), 8 slew violations; the shift step read
+  shift hold -2.4 ps (1 endpoint) and added 256 buffers; the repair step
+  changed or added 396 instances. The routing step routed all 154,804 nets
+  with 0 violations.
+- ECO stage, extracted: setup +7.1 ps, hold +3.8 ps, 8 slew violations;
+  after 1 setup, 5 hold and 1 slew swap, setup +12.8 ps, hold +3.8 ps and 7
+  slew violations, whose drivers are no RVT data cells (an inverter
+  ``_198271_`` and AO221 cells), which the stage's swaps leave alone.
+- Sign-off (signoff 1.6d, ``-j 12 --record``): **SIGNOFF FAIL**, 26
+  passed; failed: ``slack``, ``electrical``, ``rebuilt``.
+
+  - ``electrical``: 16 of 19; 7 pins over 320 ps at SS in each mode, worst
+    ``wire20638/A`` 336.8 ps and ``wire19052/A`` 333.2 ps.
+  - ``slack``: 61 of 63; setup in ``func`` and ``capture`` at SS -0.68 ps,
+    ``hint_ready`` to ``u_queue.read_pointer[10]``, 2 of 38,716 endpoints,
+    1.1 ps in all. Hold passes; the flow's ECO stage had read setup +12.8 ps.
+  - ``rebuilt``: 1 of 10 (the LEF); the committed views are run 22's.
+  - ``record`` wrote its figures (not committed: run 22's stay).
+
+- Own checks: the clock tree check fails on ``vclk`` at SS, 358.8 ps at
+  ``u_fetch.u_issue.queue_bank[3].slot[4].entry[49]`` (mean 326.7 ps),
+  skew 57.6 ps, port registers 320.7 to 342.4 ps, FF 235.6 ps: pass but for
+  the insertion; the hand-off checks fail on the ``func`` models' window
+  (281.4 to 356.8 ps at SS, 183.0 to 236.1 ps at FF); scan flush, SLVT (0
+  of 153,110), utilization (54.1%), shift IR (1.417%) and the view checks
+  otherwise pass.
+
+Run 22's final database passed every sign-off check; run 23's, from the
+same placement with other routes, misses by a few picoseconds in slack and
+by 17 ps in slew. The routes differ because the router now starts from a
+full global route of the final placement instead of the global routing
+stage's incremental guides. A scratch global route of run 23's repaired
+placement, with and without timing read before it, read no slew violation
+on global-route parasitics either way and the same slew at the seven pins,
+so the misses come with the detailed routes and their extraction, not
+with the global router's timing mode. The ECO stage can mend them only by
+threshold swaps of RVT data cells; a scripted slew and setup repair on the
+routed database (resizing or buffering with an incremental route of the
+touched nets) is the next change.
+
+Views and figures: run 23's views and ``runs/signoff.csv`` are not
+committed. Run 22's views, which passed ``rebuilt`` in its second
+sign-off, stay the hand-off set; a clean run of this commit cannot rebuild
+them, and ``signoff/pending`` says so.

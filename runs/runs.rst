@@ -605,3 +605,39 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - drc, lvs, routing pass
      - rebuilt 10 of 10, record 18 of 18
+   * - 23
+     - af941bf, clone with run 22's checkpoints up to global routing
+     - detailed routing from a full global route of the placement
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 violations, 1,002,149 um (a second route from another global routing database: equal DEF)
+     - 159,932 instances
+   * - 23
+     - af941bf
+     - repair stage before its changes, extracted (setup at SS, hold at FF)
+     - 18.2
+     - 0.0
+     - -16.2
+     - 0
+     - routing step: 0 violations, 154,804 nets
+     - 160,324 instances after the repair
+   * - 23
+     - af941bf
+     - ECO stage, extracted, after 1 setup, 5 hold and 1 slew swap (setup at SS, hold at FF)
+     - 12.8
+     - 0.0
+     - 3.8
+     - 0
+     - 7 slew violations left
+     - 160,324 instances
+   * - 23
+     - af941bf
+     - sign-off, final database (setup at SS, hold at FF): SIGNOFF FAIL, 26 passed; slack, electrical, rebuilt failed
+     - -0.68 (func, capture); shift passes
+     - 0.0
+     - passes
+     - 0
+     - drc, lvs, routing pass; 7 pins over 320 ps (worst 336.8 ps)
+     - rebuilt 1 of 10 against run 22's views

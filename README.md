@@ -31,6 +31,20 @@ it:
   SS lies at 354.9 ps against the 350 ps insertion limit. The timing
   models' insertion window misses by 3.9 ps at SS and 3.4 ps at FF.
 
+**The current flow (af941bf) is not signed off.** It routes from a full
+global route of the final placement so that runs repeat (run 22's flow
+did not; see Open items). Its first run, run 23 (a clone of af941bf that
+took run 22's checkpoints up to global routing, from 20:32 UTC on
+2026-12-25), ended `make signoff` with **SIGNOFF FAIL**, 26 passed: `slack`
+(setup -0.68 ps at SS in `func` and `capture` on `hint_ready` to
+`u_queue.read_pointer[10]`), `electrical` (7 pins over 320 ps at SS, worst
+336.8 ps) and `rebuilt` (the committed views are run 22's). Its own
+checks: the clock tree at SS 358.8 ps. A second routing stage from another
+global routing database gave the same routed DEF and SPEF. Run 23's views
+are not committed; run 22's stay the hand-off set, and the table below
+keeps run 22's figures. The record is
+[runs/run23_repeat.rst](runs/run23_repeat.rst).
+
 Run 22 started at 13:31:38 UTC on 2026-12-25 and `make` returned after
 3 h 44 min. Against run 21 it changes the routed shift step (commit
 80e26cc): it reads the routed parasitics before the shift constraints, so
@@ -110,7 +124,7 @@ views only, so every timing figure that involves them is an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 22 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 22 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist (153,168 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (280.5 to 353.9 ps at SS, 182.0 to 231.5 ps at FF) lies 3.9 and 3.4 ps outside the neighbours' windows | run 22 |
-| CI | under 180 minutes, aim 20 | 25 min 12 s, exit 0, on a clean clone of 8cb5c9a with an empty home folder, beside a sign-off; 26 min 51 s at 13bad6d on a quiet machine | commits 8cb5c9a and 13bad6d |
+| CI | under 180 minutes, aim 20 | 21 min 16 s, exit 0, on a clean clone of 02c1de8 with an empty home folder, beside run 23's views and sign-off; 25 min 12 s at 8cb5c9a | commits 02c1de8 and 8cb5c9a |
 
 ## Sign-off
 
@@ -135,6 +149,13 @@ signoff/rysyn_mvm.toml -j 12 --out build/signoff/full2`, from 17:19:48 to
 
 `rebuilt` passed 10 of 10 and `record` 18 of 18; `slack` 63 of 63 as in
 run 22's own sign-off. The bench's twelve runs took 37.1 s (no note).
+
+Run 23's `make signoff` (af941bf, routing stage on from run 22's
+checkpoints, `--record`, its figures not committed) ended:
+
+    SIGNOFF FAIL rysyn_mvm (not signed off): 26 passed; failed: slack,
+    electrical, rebuilt; not applicable: frozen, antenna, levels, faults,
+    record
 
 The own checks ran beside run 22's sign-off on the same files: reset,
 SLVT, utilization, shift IR and scan flush pass; the clock tree check fails
@@ -161,8 +182,22 @@ run 22); utilization on the placed and the final database (run 22); static
 IR drop in shift (own check, run 22); the hand-off views of run 22 with
 their read-back checks, except the insertion window below; `rebuilt` and
 `record` against run 22's committed views and figures (second sign-off).
+These closures stand on run 22's final database; run 23, the current
+flow's first run, reopens `slack` and `electrical` by a few picoseconds
+(below).
 
-Open, each with its figure in `signoff/pending` where it is an own item:
+Open, each with its figure in `signoff/pending`:
+
+- Run 23, the current flow's first run, misses setup by 0.68 ps at SS
+  (`func`, `capture`: `hint_ready` to `u_queue.read_pointer[10]`, 2
+  endpoints) and slew at 7 pins (worst `wire20638/A` 336.8 ps against 320
+  ps), where run 22 passed both from the same placement with other routes.
+  The ECO stage mends slew and setup only by threshold swaps of RVT data
+  cells; these drivers (an INVx1, AO221 cells) are none, and its setup
+  reading (+12.8 ps) was not sign-off's. A scripted repair on the routed
+  database that resizes or buffers and routes the touched nets again is
+  the next change. Run 23's views fail `rebuilt` against run 22's, which
+  stay committed.
 
 - One `make signoff` from a clean checkout with SIGNOFF PASS is not yet
   shown. Runs 21 and 22 differed from global routing on: their placements
@@ -232,10 +267,10 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit 8cb5c9a (run 22's code, views and pending rows) ran `.ci/run` in
-25 min 12 s, exit 0, with an empty home folder, beside the second sign-off
-of run 22 (run 21's code at d50f820: 29 min 17 s, exit 0). Later commits
-change documents only. Each
+of commit 02c1de8 (the flow of af941bf) ran `.ci/run` in 21 min 16 s, exit
+0, with an empty home folder, beside run 23's views and sign-off; a clean
+clone of 8cb5c9a (run 22's code) took 25 min 12 s, exit 0. Later commits
+change documents and `signoff/pending` only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
@@ -252,7 +287,10 @@ routing and 60 minutes of repair stage (full route 48 minutes); its second
 `make`, from the ECO stage on, took 1 h 10 min. Run 22 took 3 h 44 min:
 1 h 48 min to the end of detailed routing, 56 minutes of repair stage (full
 route 41 minutes), about 10 minutes for the ECO and final stages and the
-GDS, about 17 minutes for the views and 34 minutes of sign-off. Routed
+GDS, about 17 minutes for the views and 34 minutes of sign-off. Run 23's
+routing stage, with its full pin access and global route, took 2914 s
+(48.97 GB peak), and its repair stage's new routing step about 46 minutes
+of routing. Routed
 shift hold is read with the routed parasitics before the shift
 constraints, so that the scan ports' reference register is the one that
 sign-off chooses. The `cts` stage sizes up or clones each clock
