@@ -3,9 +3,6 @@ source flow/route_settings.tcl
 
 read_db $build/8_repair.odb
 read_corner_libraries
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -15,6 +12,18 @@ set_dont_use [concat $dont_use $place_dont_use]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/8_eco_routed.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build/8_eco_routed.spef
+}
+# the constraints after the parasitics, as in the final stage and sign-off:
+# the port budgets count from the register nearest the mean clock arrival
+# (at_mean_arrival), chosen while the constraints are read. Read before the
+# parasitics, run 23's ECO stage read setup +12.8 ps where its final stage
+# and sign-off read -0.68 ps on hint_ready. The parasitics are read again
+# so that the ports' loads are timed with them.
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
   read_spef -corner $corner $build/8_eco_routed.spef
 }

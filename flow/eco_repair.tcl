@@ -19,9 +19,6 @@ if {![info exists ::env(ECO_SPEF)]} {
 }
 read_db $build/8_repair_shift.odb
 read_corner_libraries
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -29,6 +26,14 @@ set_dont_use [concat $dont_use $place_dont_use]
 foreach layer $signal_layer_list adjustment $routing_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+# the constraints after the parasitics, so that the port budgets count from
+# the reference register that sign-off chooses (see the ECO stage)
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set_propagated_clock [all_clocks]
 foreach corner {SS FF} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
