@@ -194,3 +194,25 @@ Views and figures: run 23's views and ``runs/signoff.csv`` are not
 committed. Run 22's views, which passed ``rebuilt`` in its second
 sign-off, stay the hand-off set; a clean run of this commit cannot rebuild
 them, and ``signoff/pending`` says so.
+
+Why the ECO stage read the setup miss as met
+--------------------------------------------
+
+Run 23's final stage read setup -0.7 ps (2 endpoints) on its own
+extraction, as sign-off did, while the ECO stage had read +12.8 ps. The
+final stage reads the parasitics before the functional constraints; the
+ECO stage, and the repair stage's repair step, read the constraints first.
+The functional constraints give the stream ports (``hint_ready`` among
+them) their budgets against the register nearest the mean ``vclk``
+arrival (``at_mean_arrival``), chosen while the constraints are read: the
+same fault as run 21's shift step. With the parasitics read first (the
+change after af941bf, in ``flow/eco.tcl`` and ``flow/eco_repair.tcl``):
+
+- the ECO stage on a copy of run 23's ``8_repair.odb`` (scratch, 6
+  threads) read setup -1.0 ps on 3 endpoints before its swaps and +11.8 ps
+  after, hold +2.8 ps, with the same 7 slew violations;
+- the repair step on the second clone's ``8_repair_shift.odb`` read setup
+  +16.6 ps and hold -17.7 ps (7 endpoints) before its changes (+18.2 and
+  -16.2 ps in the old order) and changed or added 334 instances.
+
+Neither scratch result was taken on through the final stage and sign-off.

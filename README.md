@@ -193,10 +193,14 @@ Open, each with its figure in `signoff/pending`:
   endpoints) and slew at 7 pins (worst `wire20638/A` 336.8 ps against 320
   ps), where run 22 passed both from the same placement with other routes.
   The ECO stage mends slew and setup only by threshold swaps of RVT data
-  cells; these drivers (an INVx1, AO221 cells) are none, and its setup
-  reading (+12.8 ps) was not sign-off's. A scripted repair on the routed
-  database that resizes or buffers and routes the touched nets again is
-  the next change. Run 23's views fail `rebuilt` against run 22's, which
+  cells; these drivers (an INVx1, AO221 cells) are none. Its setup
+  reading (+12.8 ps) was not sign-off's because it read the functional
+  constraints before the parasitics, so that the stream ports' reference
+  register was another; since ac6a93d the ECO stage and
+  the repair step read the parasitics first, and on a copy of run 23's
+  database the ECO stage then read -1.0 ps and swapped to +11.8 ps (not
+  taken to sign-off). A scripted slew repair on the routed database that
+  resizes or buffers and routes the touched nets again is the next change. Run 23's views fail `rebuilt` against run 22's, which
   stay committed.
 
 - One `make signoff` from a clean checkout with SIGNOFF PASS is not yet
