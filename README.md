@@ -31,7 +31,7 @@ it:
   SS lies at 354.9 ps against the 350 ps insertion limit. The timing
   models' insertion window misses by 3.9 ps at SS and 3.4 ps at FF.
 
-**The current flow (af941bf) is not signed off.** It routes from a full
+**The current flow is not signed off.** Since af941bf it routes from a full
 global route of the final placement so that runs repeat (run 22's flow
 did not; see Open items). Its first run, run 23 (a clone of af941bf that
 took run 22's checkpoints up to global routing, from 20:32 UTC on
@@ -43,7 +43,9 @@ checks: the clock tree at SS 358.8 ps. A second routing stage from another
 global routing database gave the same routed DEF and SPEF. Run 23's views
 are not committed; run 22's stay the hand-off set, and the table below
 keeps run 22's figures. The record is
-[runs/run23_repeat.rst](runs/run23_repeat.rst).
+[runs/run23_repeat.rst](runs/run23_repeat.rst). Commit ac6a93d then makes
+the ECO stage read the parasitics before the constraints, which run 23's
+setup miss showed to be needed; no run has used it yet.
 
 Run 22 started at 13:31:38 UTC on 2026-12-25 and `make` returned after
 3 h 44 min. Against run 21 it changes the routed shift step (commit
