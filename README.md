@@ -24,8 +24,7 @@ it:
   from global routing on (below). Every other check passed (28), `slack`
   included: setup +17.4 ps (`func`, SS) and +16.0 ps (`shift`, SS), hold
   +7.7 ps (`func`, FF) and +7.2 ps (`shift`, FF). One `make signoff` from
-  a clean checkout with SIGNOFF PASS is not reached, and as the flow
-  stands no clean run can pass `rebuilt` (Open items).
+  a clean checkout with SIGNOFF PASS is not reached (Open items).
 - Run 21's shift hold miss at `scan_in[0]` is closed.
 - Two own checks fail by a few picoseconds. The latest `vclk` register at
   SS lies at 354.9 ps against the 350 ps insertion limit. The timing
