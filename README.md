@@ -125,7 +125,7 @@ views only, so every timing figure that involves them is an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 22 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 22 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist (153,168 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (280.5 to 353.9 ps at SS, 182.0 to 231.5 ps at FF) lies 3.9 and 3.4 ps outside the neighbours' windows | run 22 |
-| CI | under 180 minutes, aim 20 | 21 min 16 s, exit 0, on a clean clone of 02c1de8 with an empty home folder, beside run 23's views and sign-off; 25 min 12 s at 8cb5c9a | commits 02c1de8 and 8cb5c9a |
+| CI | under 180 minutes, aim 20 | 22 min 17 s, exit 0, on a clean clone of db50767 (the flow of ac6a93d) with an empty home folder, beside another CI run; 21 min 16 s at 02c1de8 beside run 23's views and sign-off | commits db50767 and 02c1de8 |
 
 ## Sign-off
 
@@ -272,10 +272,10 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit 02c1de8 (the flow of af941bf) ran `.ci/run` in 21 min 16 s, exit
-0, with an empty home folder, beside run 23's views and sign-off; a clean
-clone of 8cb5c9a (run 22's code) took 25 min 12 s, exit 0. Later commits
-change documents and `signoff/pending` only. Each
+of commit db50767 (the flow of ac6a93d) ran `.ci/run` in 22 min 17 s, exit
+0, with an empty home folder, beside another CI run; clean clones of
+97bc616 and 02c1de8 (the flow of af941bf) took 21 min 54 s and 21 min 16 s,
+exit 0. Later commits change documents only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
