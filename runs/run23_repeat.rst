@@ -61,7 +61,7 @@ databases first differ in the library part, in the order of the pin access
 entries of the master ``BUFx10_ASAP7_75t_L`` (a buffer that the stage's
 slew repair inserts), and their sizes differ by 40 bytes. The cause inside
 the tool was not found; a public report of the same class exists
-(OpenROAD issue 10023, global route non-determinism).
+(the OpenROAD project's public report 10023, global route non-determinism).
 
 The change (af941bf)
 --------------------
@@ -133,7 +133,7 @@ routing step. Their databases written as DEF equal run 23's
 the steps' reports (``eco_clock.txt``, ``eco_shift.txt``,
 ``eco_repair.txt`` before the routing step's lines) and the list of nets
 to be routed (154,804). The second clone's routing step was not run: it
-would have had to wait for run 23's, and the session's time did not allow
+would have had to wait for run 23's, and the time did not allow
 both.
 
 The databases themselves still differ (by their pin access data, as
