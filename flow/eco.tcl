@@ -1,6 +1,12 @@
 source flow/common.tcl
 source flow/route_settings.tcl
 
+# the stage's slew swaps aim this far under the cells' 320 ps limit at SS,
+# and may turn at most this share of all cells into SLVT (the
+# specification's limit is 25%)
+set eco_slew_margin_percent 5
+set eco_slvt_share_percent 1
+
 read_db $build/8_repair.odb
 read_corner_libraries
 
@@ -80,56 +86,6 @@ proc find_eco_inst {block name} {
   return $inst
 }
 
-# an RVT cell on a setup path at SS within the margin becomes LVT, and goes
-# back when that brings hold below its margin or below where it stood
-set setup_swaps 0
-for {set round 0} {$round < 5 && [setup_wns] < $eco_setup_margin_ps} {incr round} {
-  set candidates {}
-  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -slack_max $eco_setup_margin_ps] {
-    foreach pin [[$path_end path] pins] {
-      set cells [get_cells -quiet -of_objects $pin]
-      if {[llength $cells] == 1 && [string match *_R [get_property $cells ref_name]]} {
-        lappend candidates [get_full_name $cells]
-      }
-    }
-  }
-  set swapped 0
-  foreach name [lsort -unique $candidates] {
-    set inst [find_eco_inst $block $name]
-    if {![regexp {^(.+)_R$} [[$inst getMaster] getName] -> cell]} {
-      continue
-    }
-    set faster [[ord::get_db] findMaster ${cell}_L]
-    if {$faster eq "NULL"} {
-      continue
-    }
-    set setup_before [setup_wns]
-    set hold_before [hold_wns]
-    set slower [$inst getMaster]
-    $inst swapMaster $faster
-    set hold_after [hold_wns]
-    if {[setup_wns] < $setup_before
-        || ($hold_after < $eco_hold_margin_ps && $hold_after < $hold_before)} {
-      $inst swapMaster $slower
-    } else {
-      incr swapped
-    }
-    if {[setup_wns] >= $eco_setup_margin_ps} {
-      break
-    }
-  }
-  incr setup_swaps $swapped
-  if {$swapped == 0} {
-    break
-  }
-}
-puts $summary "setup swaps $setup_swaps"
-
-# hold at FF by the opposite swap: an LVT cell on the data part of a path
-# within the hold margin becomes RVT, and goes back when that costs setup or
-# hold; the clock tree's cells are left alone, since the paths start at the
-# clock port and a slower clock buffer moves every register below it (run
-# 16's first ECO swapped 717 cells and made hold worse)
 proc clock_cell {inst} {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     return 1
@@ -141,6 +97,88 @@ proc clock_cell {inst} {
   }
   return 0
 }
+
+# flavours from slow to fast: each swap moves a cell one step
+set flavour_faster [dict create R L L SL]
+set flavour_slower [dict create L R SL L]
+proc flavour_master {inst table} {
+  if {![regexp {^(.+)_(R|L|SL)$} [[$inst getMaster] getName] -> cell flavour]
+      || ![dict exists $table $flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${cell}_[dict get $table $flavour]]
+}
+# SLVT cells in the block; swaps into SLVT stop at the stage's share
+proc slvt_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set slvt_cap [expr {int([llength [$block getInsts]] * $eco_slvt_share_percent / 100)}]
+set slvt_cells [slvt_count $block]
+
+# a cell on a setup path at SS within the margin becomes one step faster,
+# and goes back when that brings hold below its margin or below where it
+# stood; RVT cells go to LVT first, and LVT cells go to SLVT only once the
+# RVT rounds have ended short of the margin
+set setup_swaps 0
+foreach from {R L} {
+  for {set round 0} {$round < 5 && [setup_wns] < $eco_setup_margin_ps} {incr round} {
+    set candidates {}
+    foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 200 -slack_max $eco_setup_margin_ps] {
+      foreach pin [[$path_end path] pins] {
+        set cells [get_cells -quiet -of_objects $pin]
+        if {[llength $cells] == 1 && [string match *_$from [get_property $cells ref_name]]} {
+          lappend candidates [get_full_name $cells]
+        }
+      }
+    }
+    set swapped 0
+    foreach name [lsort -unique $candidates] {
+      set inst [find_eco_inst $block $name]
+      if {![string match *_$from [[$inst getMaster] getName]]
+          || ($from eq "L" && [clock_cell $inst])} {
+        continue
+      }
+      set faster [flavour_master $inst $flavour_faster]
+      if {$faster eq "NULL" || ($from eq "L" && $slvt_cells >= $slvt_cap)} {
+        continue
+      }
+      set setup_before [setup_wns]
+      set hold_before [hold_wns]
+      set slower [$inst getMaster]
+      $inst swapMaster $faster
+      set hold_after [hold_wns]
+      if {[setup_wns] < $setup_before
+          || ($hold_after < $eco_hold_margin_ps && $hold_after < $hold_before)} {
+        $inst swapMaster $slower
+      } else {
+        incr swapped
+        if {$from eq "L"} {
+          incr slvt_cells
+        }
+      }
+      if {[setup_wns] >= $eco_setup_margin_ps} {
+        break
+      }
+    }
+    incr setup_swaps $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+puts $summary "setup swaps $setup_swaps"
+
+# hold at FF by the opposite swap: an LVT or SLVT cell on the data part of
+# a path within the hold margin becomes one step slower, and goes back when
+# that costs setup or hold; the clock tree's cells are left alone, since the
+# paths start at the clock port and a slower clock buffer moves every
+# register below it (run 16's first ECO swapped 717 cells and made hold worse)
 set hold_swaps 0
 for {set round 0} {$round < 5} {incr round} {
   # the paths are read out before any swap, which makes them stale
@@ -148,7 +186,7 @@ for {set round 0} {$round < 5} {incr round} {
   foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 200 -slack_max $eco_hold_margin_ps] {
     foreach pin [[$path_end path] pins] {
       set cells [get_cells -quiet -of_objects $pin]
-      if {[llength $cells] == 1 && [string match *_L [get_property $cells ref_name]]
+      if {[llength $cells] == 1 && [regexp {_(L|SL)$} [get_property $cells ref_name]]
           && ![clock_cell [find_eco_inst $block [get_full_name $cells]]]} {
         lappend candidates [get_full_name $cells]
         break
@@ -158,8 +196,7 @@ for {set round 0} {$round < 5} {incr round} {
   set swapped 0
   foreach name [lsort -unique $candidates] {
     set inst [find_eco_inst $block $name]
-    regexp {^(.+)_L$} [[$inst getMaster] getName] -> cell
-    set slower [[ord::get_db] findMaster ${cell}_R]
+    set slower [flavour_master $inst $flavour_slower]
     if {$slower eq "NULL"} {
       continue
     }
@@ -171,6 +208,9 @@ for {set round 0} {$round < 5} {incr round} {
       $inst swapMaster $faster
     } else {
       incr swapped
+      if {[string match *_SL [$faster getName]]} {
+        incr slvt_cells -1
+      }
     }
   }
   incr hold_swaps $swapped
@@ -180,11 +220,19 @@ for {set round 0} {$round < 5} {incr round} {
 }
 puts $summary "hold swaps $hold_swaps"
 
-# slew at SS by the same kind of swap: the driver of each net with a pin
-# over the slew limit becomes LVT where it is RVT, and goes back when that
-# leaves the pin's slew as it was or costs setup or hold beyond the margins.
-# Run 21's repair stage ended with 3 pins over 320 ps after its full route
-# (worst 332.0 ps), which the swaps above do not look at.
+# slew at SS by the same kind of swap, aimed at the limit less the stage's
+# slew margin: the driver of each net with a pin over that becomes one step
+# faster, LVT and then SLVT, as long as each step lowers the pin's slew and
+# costs neither setup nor hold beyond the margins. Run 21's repair stage
+# ended with 3 pins over 320 ps after its full route (worst 332.0 ps), which
+# the swaps above do not look at. In run 23 the full route of the repair
+# stage left 7 pins over 320 ps (worst 336.8 ps), all driven by LVT cells
+# (an INVx1 and AO221 cells): the same pins read 229 to 275 ps on the
+# routing stage's wires, and the two full routes put their long runs on
+# different layers. On a copy of run 23's repaired database, those drivers
+# in SLVT brought the worst of the pins to 293.2 ps.
+set slew_limit_ps 320.0
+set_max_transition [expr {$slew_limit_ps * (100 - $eco_slew_margin_percent) / 100.0}] [current_design]
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -206,8 +254,10 @@ proc pin_slew {name} {
   set pin [get_pins $name]
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
+puts $summary [format "slew target %.1f ps (limit %.1f ps less %d%%), pins over it %d" \
+  [expr {$slew_limit_ps * (100 - $eco_slew_margin_percent) / 100.0}] $slew_limit_ps \
+  $eco_slew_margin_percent [sta::max_slew_violation_count]]
 set slew_swaps 0
-set slew_swapped {}
 foreach entry [slew_violators] {
   lassign $entry name slew_before
   set pin [get_pins $name]
@@ -217,36 +267,54 @@ foreach entry [slew_violators] {
     continue
   }
   set inst [find_eco_inst $block [get_full_name [get_cells -of_objects $drivers]]]
-  if {[lsearch -exact $slew_swapped [$inst getName]] >= 0} {
-    puts $summary [format "slew: %s %.1f ps before, its driver %s swapped above: %.1f ps" $name $slew_before [$inst getName] [pin_slew $name]]
+  if {[clock_cell $inst]} {
+    puts $summary "slew: $name driven by [$inst getName] ([[$inst getMaster] getName]), a clock cell, left as it is"
     continue
   }
-  if {[clock_cell $inst] || ![regexp {^(.+)_R$} [[$inst getMaster] getName] -> cell]} {
-    puts $summary "slew: $name driven by [$inst getName] ([[$inst getMaster] getName]), not an RVT data cell, left as it is"
-    continue
-  }
-  set faster [[ord::get_db] findMaster ${cell}_L]
-  if {$faster eq "NULL"} {
-    continue
-  }
-  set slower [$inst getMaster]
-  set before [pin_slew $name]
-  set setup_before [setup_wns]
-  set hold_before [hold_wns]
-  $inst swapMaster $faster
-  set after [pin_slew $name]
-  if {$after >= $before
-      || ([setup_wns] < $eco_setup_margin_ps && [setup_wns] < $setup_before)
-      || ([hold_wns] < $eco_hold_margin_ps && [hold_wns] < $hold_before)} {
-    $inst swapMaster $slower
-    puts $summary [format "slew: %s %.1f ps, %s to %s kept back (%.1f ps)" $name $before [$inst getName] ${cell}_L $after]
-  } else {
+  set first [[$inst getMaster] getName]
+  set steps 0
+  while {[sta::max_slew_violation_count] > 0} {
+    set faster [flavour_master $inst $flavour_faster]
+    if {$faster eq "NULL"} {
+      break
+    }
+    if {[string match *_SL [$faster getName]] && $slvt_cells >= $slvt_cap} {
+      puts $summary "slew: $name, [$inst getName]: the stage's SLVT share ($slvt_cap cells) is used up"
+      break
+    }
+    set before [pin_slew $name]
+    if {$before <= $slew_limit_ps * (100 - $eco_slew_margin_percent) / 100.0} {
+      break
+    }
+    set slower [$inst getMaster]
+    set setup_before [setup_wns]
+    set hold_before [hold_wns]
+    $inst swapMaster $faster
+    set after [pin_slew $name]
+    if {$after >= $before
+        || ([setup_wns] < $eco_setup_margin_ps && [setup_wns] < $setup_before)
+        || ([hold_wns] < $eco_hold_margin_ps && [hold_wns] < $hold_before)} {
+      $inst swapMaster $slower
+      puts $summary [format "slew: %s %.1f ps, %s to %s kept back (%.1f ps)" $name $before [$inst getName] [$faster getName] $after]
+      break
+    }
     incr slew_swaps
-    lappend slew_swapped [$inst getName]
-    puts $summary [format "slew: %s %.1f ps, %s to %s: %.1f ps" $name $before [$inst getName] ${cell}_L $after]
+    incr steps
+    if {[string match *_SL [$faster getName]]} {
+      incr slvt_cells
+    }
+    puts $summary [format "slew: %s %.1f ps, %s to %s: %.1f ps" $name $before [$inst getName] [$faster getName] $after]
+  }
+  if {$steps == 0 && $first eq [[$inst getMaster] getName]} {
+    puts $summary [format "slew: %s %.1f ps (read %.1f ps), driven by %s (%s), no swap" $name [pin_slew $name] $slew_before [$inst getName] $first]
   }
 }
+puts $summary [format "pins over the slew target after the swaps %d, worst %.1f ps" \
+  [sta::max_slew_violation_count] [expr {[llength [slew_violators]] ? [tcl::mathfunc::max {*}[lmap e [slew_violators] {pin_slew [lindex $e 0]}]] : 0}]]
+puts $summary "SLVT cells $slvt_cells, the stage's share $slvt_cap"
 puts $summary "slew swaps $slew_swaps"
+# the cells' own limit again for the stage's last report
+set_max_transition $slew_limit_ps [current_design]
 
 # every change must be a swap between flavours of one cell
 set swaps 0
