@@ -9,13 +9,12 @@ and modes are those of the Rysyn-MVM interface document and the Rysyn-MVM
 specification, which this note does not repeat.
 
 The views in ``views/`` and every figure below come from the final database
-of run 22 of the run records, a clean checkout of commit 80e26cc (RTL frozen
-at c8a66d9) built with ``make signoff``. Figures of another run name it.
-The ``signoff`` command gave SIGNOFF PASS on these files in a second run on
-run 22's build; in run 22's own ``make signoff`` it failed ``rebuilt``
-alone, which compared them with an earlier run's views. The block's own
+of run 24 of the run records, built with ``make signoff`` at commit 162e88f
+(RTL frozen at c8a66d9) from run 23's checkpoints up to the routing stage.
+Figures of another run name it. The README gives the sign-off verdict on
+these files and on the clean run that builds them again. The block's own
 checks of the latest clock insertion and the models' insertion window fail
-by 4.9 and 3.9 ps, and those open items of the README apply to these views.
+by 7.1 and 6.0 ps, and those open items of the README apply to these views.
 A later database gives new views by the same make target, and its figures
 replace the ones given here.
 
@@ -74,8 +73,8 @@ same file. The macros have no layout in the kit and stay empty cells in the
 GDS, judged by their LEF pins. The order of the flip-flops in the scan
 definition is traced on the database alone, and no other tool reads it back.
 
-``make signoff`` built the views of run 22 (each model session about three
-minutes at 12 threads) and ran ``handoff-checks`` at three threads
+``make signoff`` built the views of run 24 (each model session about two
+and a half minutes at 12 threads) and ran ``handoff-checks`` at three threads
 beside sign-off, with these results:
 
 .. list-table::
@@ -91,12 +90,12 @@ beside sign-off, with these results:
      - passes: 399 pins with equal shapes in the LEF and the DEF, 130 west,
        131 east and 136 south, 22 straps of each supply on M9
    * - Netlist
-     - passes: 153,168 cells, each on ``VDD`` and ``VSS``
+     - passes: 153,058 cells, each on ``VDD`` and ``VSS``
    * - SDC, ``func`` and ``capture``
-     - passes: setup +17.39 ps and hold +30.93 ps at SS, no violating
+     - passes: setup +20.31 ps and hold +31.01 ps at SS, no violating
        endpoint, equal in OpenSTA and in the writing session
    * - SDC, ``shift``
-     - passes: setup +15.96 ps and hold +19.02 ps at SS, no violating
+     - passes: setup +4.96 ps and hold +17.27 ps at SS, no violating
        endpoint, equal in both
    * - Scan definition
      - passes: 16 chains of 1124 to 1132 flip-flops, flushed and shifted
@@ -163,17 +162,17 @@ its M9 pins, is:
      - VSS
      - Source
    * - Functional peak workload
-     - 0.92%
-     - 0.94%
-     - sign-off ``ir``, run 22
+     - 0.86%
+     - 0.89%
+     - sign-off ``ir``, run 24
    * - Shift, worst group
      - 1.34% (group 3; the other groups 0.66% to 1.13%)
      - 1.42% (group 1; the others 0.69% to 1.09%)
-     - own check ``check-shift-ir``, run 22
+     - own check ``check-shift-ir``, run 24
 
 Static drop is linear in current, so at 1.25 times functional peak the block
-takes 1.15% of VDD and 1.18% of VSS, and the chip's grid and bumps may drop
-at most 1.85% on VDD and 1.82% on VSS at that power, within the limit of the
+takes 1.08% of VDD and 1.11% of VSS, and the chip's grid and bumps may drop
+at most 1.92% on VDD and 1.89% on VSS at that power, within the limit of the
 specification's Power and bumps section. In shift the chip's part is the
 limit less 1.34% on VDD and 1.42% on VSS. Run 19's 9.997% in shift came from
 a rail above queue macro 1 without vias to M5, which the grid of commit
@@ -188,7 +187,7 @@ Each clock enters at its pin and reaches every register through the block's
 own tree, so the chip drives the pin and closes its tree to the pin. The port
 budgets count from the mean clock arrival at the block's registers, and the
 neighbouring units close their trees to the same figure, as the
-specification's Timing section requires. The arrivals of run 22's tree are:
+specification's Timing section requires. The arrivals of run 24's tree are:
 
 .. list-table::
    :header-rows: 1
@@ -199,26 +198,26 @@ specification's Timing section requires. The arrivals of run 22's tree are:
      - FF
      - Window
    * - Mean over every register
-     - 325.7 ps
-     - 209.7 ps
+     - 325.9 ps
+     - 210.2 ps
      -
    * - The 707 port registers
-     - 315.3 to 340.1 ps
-     - 205.2 to 220.8 ps
-     - SS 270 to 350 ps, FF 173.8 to 225.3 ps
+     - 318.6 to 340.7 ps
+     - 206.4 to 220.4 ps
+     - SS 270 to 350 ps, FF 174.1 to 225.7 ps
    * - Latest register
-     - 354.9 ps
-     - 231.3 ps
+     - 357.1 ps
+     - 234.2 ps
      -
 
-The FF window is the SS window scaled by 0.644, the tree's own ratio of FF to
+The FF window is the SS window scaled by 0.645, the tree's own ratio of FF to
 SS mean arrival. The port registers lie inside their window at both corners,
 so the neighbours close their trees to the specification's window. The
-latest register, ``u_fetch.u_issue.queue_bank[1].slot[3].entry[25]``, lies
-4.9 ps over the specification's insertion limit at SS, an open item of the
-README; it is not a port register. The skew is 53.1 ps at SS and 38.4 ps at
-FF. ``hclk`` arrives at 263.7 ps mean at SS and 163.2 ps at FF (own check
-``check-clock-tree``, run 22). These arrivals include the
+latest register, ``u_fetch.u_issue.queue_bank[3].slot[4].entry[49]``, lies
+7.1 ps over the specification's insertion limit at SS, an open item of the
+README; it is not a port register. The skew is 55.2 ps at SS and 41.1 ps at
+FF. ``hclk`` arrives at 264.7 ps mean at SS and 164.1 ps at FF (own check
+``check-clock-tree``, run 24). These arrivals include the
 ten macro clock pins, whose timing views are typical only, so the FF figures
 are estimates.
 
@@ -233,20 +232,20 @@ SDC names, whose arrival the Liberty model check uses:
      - Reference register
      - Arrival, late and early
    * - ``vclk``, SS
-     - ``u_cluster.slot[6].sum[48]``
-     - 322.0 and 303.4 ps
+     - ``u_fetch.u_issue.issue_block[20]``
+     - 320.9 and 305.1 ps
    * - ``hclk``, SS
-     - ``u_config.u_ahb.rend_col_first[5]``
-     - 269.4 and 246.7 ps
+     - ``u_config.u_ahb.rend_col_last[6]``
+     - 270.3 and 247.7 ps
    * - ``vclk``, FF
-     - ``u_resolve.slot_half[1].square_x4[130]``
-     - 208.5 and 198.8 ps
+     - ``u_fetch.u_rows.rendition[2].x_value[8]``
+     - 208.7 and 199.6 ps
    * - ``hclk``, FF
-     - ``u_config.u_ahb.rend_col_last[45]``
-     - 166.8 and 155.0 ps
+     - ``u_config.u_ahb.rend_col_first[58]``
+     - 166.7 and 156.9 ps
 
 These arrivals are without derates, as the models are. They come from the
-model sessions of run 22's database.
+model sessions of run 24's database.
 
 Timing models
 -------------
@@ -281,7 +280,7 @@ must then equal the flat slack of the session that wrote the model, without
 derates on either side, within 2 ps. The ``func`` model's ``vclk`` insertion,
 from its earliest to its latest register, must lie in the window of the
 Clocks section. At FF the check scales the SS window by the model's own ratio
-of FF to SS insertion (earliest plus latest), which is 0.652 on this
+of FF to SS insertion (earliest plus latest), which is 0.653 on this
 database.
 
 .. list-table::
@@ -296,30 +295,30 @@ database.
    * - ``func``, SS
      - 335
      - 0.00 ps
-     - 280.5 to 353.9 ps, outside 270 to 350 ps (fails)
-     - 54.6 ps
+     - 282.1 to 356.0 ps, outside 270 to 350 ps (fails)
+     - 54.5 ps
    * - ``func``, FF
      - 335
      - 0.00 ps
-     - 182.0 to 231.5 ps, outside 175.9 to 228.1 ps (fails)
-     - 32.6 ps
+     - 182.1 to 234.6 ps, outside 176.3 to 228.6 ps (fails)
+     - 32.7 ps
    * - ``shift``, SS
      - 5
      - 0.00 ps
-     - 246.3 to 336.8 ps, no window
-     - 34.6 ps
+     - 247.5 to 333.6 ps, no window
+     - 34.0 ps
    * - ``shift``, FF
      - 5
      - 0.00 ps
-     - 152.9 to 226.7 ps, no window
-     - 21.3 ps
+     - 154.0 to 223.8 ps, no window
+     - 20.9 ps
 
 Note that the output arcs agree by construction, since their tables are
 pinned to the flat arrivals, so for outputs the check shows only that the
 load and the two libraries are read as intended. The input arcs are the
 tool's own and agree within 0.005 ps. The model's ``vclk`` insertion runs
 from the earliest to the latest of all registers and macros. Its latest end
-misses the window by 3.9 ps at SS and 3.4 ps at FF, which is the open insertion
+misses the window by 6.0 ps at SS and at FF, which is the open insertion
 item of the clock tree, so ``make handoff`` builds every view and fails in ``handoff-checks``
 on ``model_func_SS`` and ``model_func_FF`` alone.
 
@@ -355,7 +354,7 @@ the 4 ns port budget at SS and FF, with 5% derates. It also states the rules
 for ``scan_en``, the phase ring and ``scan_phase``. The flush testbench reads
 it and shifts every chain of the final netlist against it.
 
-On run 22's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
+On run 24's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
 The slacks in the definition come from the shift model sessions, which time
 the ports without the specification's port driver, clock pins included.
 Their worst figures are:
@@ -368,26 +367,26 @@ Their worst figures are:
      - Worst setup slack
      - Worst hold slack
    * - ``scan_in``, SS
-     - 5.777 ns
-     - 0.014 ns
+     - 5.749 ns
+     - 0.008 ns (``scan_in[3]``)
    * - ``scan_in``, FF
-     - 5.848 ns
-     - 0.005 ns (``scan_in[9]``)
+     - 5.829 ns
+     - 0.005 ns (``scan_in[4]``)
    * - ``scan_out``, SS
-     - 5.445 ns
-     - 0.126 ns
+     - 5.437 ns
+     - 0.094 ns
    * - ``scan_out``, FF
-     - 5.672 ns
-     - 0.043 ns
+     - 5.664 ns
+     - 0.025 ns
 
 Every scan port meets hold at both corners, in the definition's terms (no
 driving cell, 5% derates) and in sign-off's (with the specification's port
-driver: ``shift`` hold +7.2 ps at FF, +17.3 ps at TT, run 22). Run 21's miss
+driver: ``shift`` hold +6.5 ps at FF, +15.7 ps at TT, run 24). Run 21's miss
 at ``scan_in[0]`` (-5.96 ps at FF in sign-off) is closed. The margin is a
 few picoseconds at FF, so the chip's side of the 4 ns budget must not take
 hold margin from the block on any scan port.
 
 Test power in shift, with random scan data at half toggle and each group's
-charge spread over the 2.5 ns before the next group's edge, is 25.2, 33.4,
-25.2 and 33.4 mW for groups 0 to 3 at SS (own check, run 22). The macros take
+charge spread over the 2.5 ns before the next group's edge, is 25.2, 33.3,
+25.1 and 33.4 mW for groups 0 to 3 at SS (own check, run 24). The macros take
 no clock in shift.

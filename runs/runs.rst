@@ -641,3 +641,30 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - drc, lvs, routing pass; 7 pins over 320 ps (worst 336.8 ps)
      - rebuilt 1 of 10 against run 22's views
+   * - 24
+     - 162e88f
+     - repair stage before its changes, extracted, parasitics read before the constraints (setup at SS, hold at FF); run 23's checkpoints up to the routing stage
+     - 16.6
+     - 0.0
+     - -17.7
+     - 0
+     - routing step: 0 violations, 154,742 nets, 1,000,959 um
+     - 160,262 instances after the repair
+   * - 24
+     - 162e88f
+     - ECO stage, extracted, after 5 setup, 10 hold and 12 slew swaps (9 cells to SLVT) (setup at SS, hold at FF)
+     - 20.3
+     - 0.0
+     - 4.0
+     - 0
+     - no pin over 304 ps (8 over 320 ps and 22 over 304 ps before)
+     - 160,262 instances
+   * - 24
+     - 162e88f
+     - sign-off, final database (setup at SS, hold at FF): SIGNOFF FAIL, 26 passed; slack and electrical failed only on their pending rows, rebuilt open against run 22's views
+     - 20.3 (func, capture); 4.96 (shift)
+     - 0.0
+     - 4.0 (func, capture); 6.5 (shift)
+     - 0
+     - drc, lvs, routing pass; worst slew 301.9 ps
+     - rebuilt 1 of 10 against run 22's views; run 24's views committed in 180e576

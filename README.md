@@ -8,75 +8,64 @@ each with its covered area and its mean vector scaled to the output grid. It
 is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 64x256 queue macros, configured over AHB-Lite at 400 MHz.
 
-![Signal routing of run 22 on M2 to M7 by layer, power grid left out, macros grey](runs/run22_signal_routing.png)
+![Signal routing of run 24 on M2 to M7 by layer, power grid left out, macros grey](runs/run24_signal_routing.png)
 
-Sign-off: **SIGNOFF PASS on run 22's final database**, in a second
-sign-off on its build at commit 8cb5c9a (`signoff run
-signoff/rysyn_mvm.toml -j 12 --out build/signoff/full2`, 17:19 to 17:49
-UTC on 2026-12-25): 30 checks passed, `rebuilt` 10 of 10 and `record` 18
-of 18 against run 22's own views and figures. Three things stand beside
-it:
+Sign-off status (commit 180e576 and the documents after it): the flow of
+commit 162e88f passes every sign-off check on run 24's final database, and
+the hand-off views in `views/` are run 24's. Whether a clean checkout
+rebuilds them is the test of run 25, which is running (see below); until
+it has ended, one `make signoff` from a clean checkout with SIGNOFF PASS is
+not shown.
 
-- Run 22's own `make signoff`, from a clean clone of commit 80e26cc (RTL
-  frozen at c8a66d9, `make signoff THREADS=12 SIGNOFF_ARGS=--record`),
-  ended **SIGNOFF FAIL** on one check, `rebuilt`. The committed views were
-  built on another run's routed database, and the flow does not repeat
-  from global routing on (below). Every other check passed (28), `slack`
-  included: setup +17.4 ps (`func`, SS) and +16.0 ps (`shift`, SS), hold
-  +7.7 ps (`func`, FF) and +7.2 ps (`shift`, FF). One `make signoff` from
-  a clean checkout with SIGNOFF PASS is not reached (Open items).
-- Run 21's shift hold miss at `scan_in[0]` is closed.
-- Two own checks fail by a few picoseconds. The latest `vclk` register at
-  SS lies at 354.9 ps against the 350 ps insertion limit. The timing
-  models' insertion window misses by 3.9 ps at SS and 3.4 ps at FF.
+- Run 24 is a clone of 162e88f that took run 23's checkpoints up to the
+  routing stage and ran `make signoff THREADS=12 SIGNOFF_ARGS=--record`
+  from 01:10 to 03:08 UTC on 2026-12-26. Its verdict was SIGNOFF FAIL, 26
+  passed: `slack` and `electrical` failed only because their pending rows
+  listed misses that no longer occurred, and `rebuilt` compared run 24's
+  views with run 22's committed ones. Every timing item passed, setup
+  +20.3 ps in `func` and `capture` and +4.96 ps in `shift` at SS, hold
+  +3.99 ps in `func` and +6.5 ps in `shift` at FF, and no pin was over the
+  slew limit (worst 301.9 ps). Commit 180e576 commits its views, its
+  `runs/signoff.csv` and its pictures, and drops those rows.
+- What mended run 23's misses: ac6a93d reads the routed parasitics before
+  the functional constraints in the ECO stage and the repair step, so that
+  the stream ports' reference register is the one sign-off chooses (run
+  23's setup miss of 0.68 ps); 162e88f lets the ECO stage's slew swaps take
+  a driver on to SLVT (9 cells in run 24, against the specification's 25%
+  limit), since the 7 pins over the limit in run 23 had LVT drivers on
+  long nets whose routes moved to other layers in the repair stage's full
+  route. The record is [runs/run24_release.rst](runs/run24_release.rst).
+- Two own checks fail by a few picoseconds: the latest `vclk` register at
+  SS lies at 357.1 ps against the 350 ps insertion limit, and the timing
+  models' insertion window misses by 6.0 ps at SS and at FF (Open items).
+- Run 25 is a clean clone of 162e88f, started at 01:10 UTC beside run 24
+  with `make signoff THREADS=12 SIGNOFF_ARGS=--record`. The kernel stopped
+  its routing stage at 02:42 for want of memory while run 24's sign-off
+  ran beside it; `make signoff` was started again at 03:08, once run 24
+  had ended, and resumed at the routing stage. At 03:08 its checkout was
+  moved on to 180e576, which changes no input of any stage, so that its
+  sign-off compares its views with run 24's.
 
-**The current flow is not signed off.** Since af941bf it routes from a full
-global route of the final placement so that runs repeat (run 22's flow
-did not; see Open items). Its first run, run 23 (a clone of af941bf that
-took run 22's checkpoints up to global routing, from 20:32 UTC on
-2026-12-25), ended `make signoff` with **SIGNOFF FAIL**, 26 passed: `slack`
-(setup -0.68 ps at SS in `func` and `capture` on `hint_ready` to
-`u_queue.read_pointer[10]`), `electrical` (7 pins over 320 ps at SS, worst
-336.8 ps) and `rebuilt` (the committed views are run 22's). Its own
-checks: the clock tree at SS 358.8 ps. A second routing stage from another
-global routing database gave the same routed DEF and SPEF. Run 23's views
-are not committed; run 22's stay the hand-off set, and the table below
-keeps run 22's figures. The record is
-[runs/run23_repeat.rst](runs/run23_repeat.rst). Commit ac6a93d then makes
-the ECO stage read the parasitics before the constraints, which run 23's
-setup miss showed to be needed; no run has used it yet.
-
-Run 22 started at 13:31:38 UTC on 2026-12-25 and `make` returned after
-3 h 44 min. Against run 21 it changes the routed shift step (commit
-80e26cc): it reads the routed parasitics before the shift constraints, so
-that the scan ports' reference register, the one nearest its group's mean
-clock arrival, is chosen on routed wires as sign-off chooses it. Read in
-the old order on run 21's routed database, group 0's reference arrived at
-209.8 ps at FF against sign-off's 188.1 ps, and the step read `scan_in[0]`
-at +12.6 ps where sign-off read -6.0 ps. While run 22 ran, its clone was
-moved to fd37490, which changes no flow file: it holds the views of run
-21b (run 21's build run again from the repair stage at 80e26cc) and drops
-the shift hold row from `signoff/pending`. Run 21b's views were to be the
-ones that run 22 rebuilds. They were not: every checkpoint of run 22 up to
-the tree stage equals run 21's byte for byte, but the global routing guides
-differ on one net, and from there the routed databases differ. The record
-is [runs/run22_release.rst](runs/run22_release.rst).
-
-Pictures of run 22's final database: the routing above,
-[units](runs/run22_units.png) (registers by unit) and
-[clock tree](runs/run22_clock_tree.png) (routed clock nets, trunks red,
+Pictures of run 24's final database: the routing above,
+[units](runs/run24_units.png) (registers by unit) and
+[clock tree](runs/run24_clock_tree.png) (routed clock nets, trunks red,
 gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
 `scripts/unit_map.py` from its DEF.
 
 What is closed and what is open is listed under Open items. The figures of
-the table name their run and commit; where run 22 has no figure, the
+the table name their run and commit; where run 24 has no figure, the
 latest earlier run's stands.
 
 ## Targets and results
 
-Run 22 is the release run above, a clean clone of commit 80e26cc (RTL
-c8a66d9) built with `make signoff THREADS=12 SIGNOFF_ARGS=--record`,
-recorded in [runs/run22_release.rst](runs/run22_release.rst), with run 21b.
+Run 24 is the seeded run above (commit 162e88f, RTL c8a66d9, run 23's
+checkpoints up to the routing stage), recorded with run 25 in
+[runs/run24_release.rst](runs/run24_release.rst). Run 23, the first run of
+the flow that repeats from global routing (af941bf), is recorded in
+[runs/run23_repeat.rst](runs/run23_repeat.rst). Run 22, the clean clone of
+80e26cc whose views were committed before run 24's and signed off in a
+second sign-off on its build, is recorded in
+[runs/run22_release.rst](runs/run22_release.rst), with run 21b.
 Run 21, the clean clone of 1d058b7 whose ECO stage ran again at f198bf9, is
 recorded in [runs/run21_release.rst](runs/run21_release.rst). Run 20, the
 clean clone of 94909b3 with the gate slew step at the tree stage, is in
@@ -98,7 +87,7 @@ views only, so every timing figure that involves them is an estimate.
 |---|---|---|---|
 | Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | run 22 sign-off, 80e26cc |
 | Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 (the bench is unchanged since) |
-| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; the runs took 41 s of simulation in run 22's `make signoff` with the own checks beside them, and 37.1 s in the second sign-off on its build (a note at 41 s, not a failure; run 21: 48 s; run 20: 36.3 s) | run 22 sign-off, 80e26cc; second sign-off at 8cb5c9a |
+| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; the runs took 37.2 s of simulation in run 24's `make signoff` with the own checks beside them (run 23: 34.2 s; run 22: 41 s, a note; run 21: 48 s) | run 24 sign-off, 162e88f |
 | Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | run 22 sign-off, 80e26cc |
 | Mutants | every mutant caught, or a better test | 100% of mutants and of control mutants; mutants 2 of 2 items; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | run 22 sign-off, 80e26cc |
 | Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,285 synthesized cells counted by sign-off, 18,050 registers, `LANES` 4; 153,158 cells in the final database (run 21: 153,123) | run 22 sign-off, 80e26cc |
@@ -107,62 +96,55 @@ views only, so every timing figure that involves them is an estimate.
 | Setup and hold at SS, func, after tree and repair | met | setup +0.1 ps, hold +7.7 ps, 157,686 instances (run 20: +0.9 and +5.0 ps, 160,690) | runs 21 and 22 (equal tree databases), 1d058b7 and 80e26cc |
 | Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | gate slew step as run 20 (324 gates over 56 ps, 331 sized up, 60 cloned); trunks built again after it (175 buffers taken out), no gate over 56 ps after; balancing 976 delay buffers to a fixed target of 388.9 ps (run 20: 3070, target raised from 408.6 to 430.4 ps); own check on placement parasitics: `vclk` insertion 451.3 ps at SS (mean 415.1 ps), skew 64.4 ps, port registers 407.8 to 431.2 ps (run 20's tree, same session: 504.9 ps, mean 455.9 ps, 81.8 ps, 437.2 to 474.2 ps) | run 21, 1d058b7 (run 22's tree database equals it) |
 | Setup and hold at SS, func, global routing and repair | met, no overflow | setup -55.1 ps and hold -5.2 ps routed; +11.9 and +9.9 ps repaired (10 ps margins asked), no overflow, 159,932 instances | runs 21 and 22 (equal reports; the guides differ on one net) |
-| Detailed routing | no violation | 0 violations, 1,001,060 um, 1,469,883 vias, 2661 s at 12 threads, 48.9 GB peak | run 22, 80e26cc |
-| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | before: 0 gates over 66 ps (worst 65.3 ps); shift hold at FF -5.2 ps (1 endpoint), read with the routed parasitics first; func setup +18.6 ps, hold -7.9 ps (4), 13 slew violations; after, on unextracted new nets: shift hold +10.0 ps (305 buffers), 445 instances changed or added; then a full detailed route, 0 violations, 1,001,161 um, 1,470,435 vias, 3071 s for the step, 48.9 GB peak | run 22, 80e26cc |
-| Setup and hold after the ECO stage | met, 10 ps margin, no slew violation | extracted: setup +17.4 ps at SS, hold +7.9 ps at FF, 1 pin over 320 ps; after 3 hold swaps and 1 slew swap: setup +17.4 ps, hold +7.9 ps (the 10 ps hold margin not reached), no pin over 320 ps | run 22, 80e26cc |
-| Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +17.4 / +30.9 ps, TT +183.5 / +19.6 ps, FF +270.5 / +7.7 ps; `shift`: SS +16.0 / +19.0 ps, TT +255.9 / +17.3 ps, FF +378.5 / +7.2 ps (run 21: `shift` hold -5.96 ps at FF on `scan_in[0]`) | run 22 sign-off, 80e26cc |
-| Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | no pin over; worst 305.6 ps at SS on `wire19649/A`, 18.04 fF at FF; clock pins: worst 55.1 ps at TT | run 22 sign-off, 80e26cc |
+| Detailed routing | no violation | routing stage: 0 violations, 1,002,149 um, 1,492,370 vias, 2914 s at 12 threads, 48.97 GB peak (run 23's database, which run 24 took; a second route from another global routing database gave the same DEF) | run 23, af941bf (the routing stage is unchanged in 162e88f) |
+| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | shift hold at FF -2.4 ps (1 endpoint) before, +10.0 ps after (256 buffers); func, read with the routed parasitics before the constraints: setup +16.6 ps, hold -17.7 ps (7), 8 slew violations before; 334 instances changed or added; then a full detailed route, 0 violations, 1,000,959 um, 1,493,306 vias, 3063 s for the step, 48.1 GB peak | run 24, 162e88f |
+| Setup and hold after the ECO stage | met, 10 ps margin, no slew violation | extracted: setup +1.4 ps at SS, hold +4.0 ps at FF, 8 pins over 320 ps (22 over the stage's 304 ps target); after 5 setup, 10 hold and 12 slew swaps (9 cells to SLVT): setup +20.3 ps, hold +4.0 ps (the 10 ps hold margin not reached), no pin over 304 ps | run 24, 162e88f |
+| Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +20.3 / +31.0 ps, TT +185.2 / +18.8 ps, FF +272.5 / +4.0 ps; `shift`: SS +5.0 / +17.3 ps, TT +269.3 / +15.7 ps, FF +406.6 / +6.5 ps (run 23: setup -0.68 ps at SS in `func` and `capture`) | run 24 sign-off, 162e88f |
+| Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | no pin over; worst 301.9 ps at SS on `load_slew20646/A`, 17.74 fF at FF; clock pins: worst 49.8 ps at TT (run 23: 7 pins over 320 ps, worst 336.8 ps) | run 24 sign-off, 162e88f |
 | RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` passes 7 of 7 items on the final netlist, with `equiv`, `structure` and `crossings` | run 22 sign-off, 80e26cc |
-| DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (85,771 markers in 16 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | run 22 sign-off, 80e26cc |
-| Static IR drop, functional | 2.4% at the peak workload | VDD 0.92% (5.77 mV), VSS 0.94% (5.93 mV), ideal supplies on the 22 M9 pin shapes of each rail | run 22 sign-off |
-| Power | (no limit) | 69.7 mW at the peak workload, the macros' part (44.8 mW) from their typical views (an estimate) | run 22 sign-off |
-| Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | FAIL on one item: `vclk` at SS 354.9 ps at `u_fetch.u_issue.queue_bank[1].slot[3].entry[25]` (mean 325.7 ps); skew 53.1 ps; at FF 231.3 and 38.4 ps; `hclk` 284.4 and 33.9 ps at SS, 174.6 and 18.8 ps at FF; the 707 port registers at 315.3 to 340.1 ps at SS (270 to 350 ps) and 205.2 to 220.8 ps at FF (173.8 to 225.3 ps), inside (run 21: 355.2 ps; run 20: 381.6 ps) | run 22, 80e26cc |
+| DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (86,330 markers in 16 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | run 24 sign-off, 162e88f |
+| Static IR drop, functional | 2.4% at the peak workload | VDD 0.86% (5.43 mV), VSS 0.89% (5.59 mV), ideal supplies on the 22 M9 pin shapes of each rail | run 24 sign-off |
+| Power | (no limit) | 69.55 mW at the peak workload, the macros' part (44.8 mW) from their typical views (an estimate) | run 24 sign-off |
+| Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | FAIL on one item: `vclk` at SS 357.1 ps at `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]` (mean 325.9 ps); skew 55.2 ps; at FF 234.2 and 41.1 ps; `hclk` 286.3 and 34.0 ps at SS, 175.7 and 18.2 ps at FF; the 707 port registers at 318.6 to 340.7 ps at SS (270 to 350 ps) and 206.4 to 220.4 ps at FF (174.1 to 225.7 ps), inside (run 23: 358.8 ps; run 22: 354.9 ps; run 20: 381.6 ps) | run 24, 162e88f |
 | Shift: `scan_en` to the shift gates | 1 ns, the sign-off's limit on a path delay | -1057.5 ps before the shift stage's setup repair at SS, +1.4 ps after (own report, placement parasitics); in sign-off `shift` setup at SS is +16.0 ps, and `constrained` passes | run 22, 80e26cc |
 | Scan chains | 16, within 5%, four a group | 16 of 1124 to 1132 flip-flops (0.7% apart), the 559 `hclk` flip-flops last in their chains | run 13, d4cd511 |
-| SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 0 of 153,158 final cells (112,990 RVT, 40,168 LVT) | run 22 |
-| Utilization | 54% at the start | 54.0% on the placed database; 54.1% on the final database (netlist cells and macros); 48.9% of the free core, 58.1% of the core with macros | run 22 |
-| Static IR drop in shift, own check | at most 3% per rail | pass: 1.418% at worst (group 1, VSS) | run 22 |
-| Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 22 |
-| Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 22 |
-| Hand-off views | read back by another tool | GDS, abstract, netlist (153,168 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (280.5 to 353.9 ps at SS, 182.0 to 231.5 ps at FF) lies 3.9 and 3.4 ps outside the neighbours' windows | run 22 |
+| SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 9 of 153,048 final cells (112,893 RVT, 40,146 LVT, 9 SLVT: the ECO stage's slew swaps) | run 24 |
+| Utilization | 54% at the start | 54.0% on the placed database; 54.1% on the final database (netlist cells and macros); 48.9% of the free core, 58.1% of the core with macros | run 24 |
+| Static IR drop in shift, own check | at most 3% per rail | pass: 1.417% at worst (group 1, VSS) | run 24 |
+| Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 24 |
+| Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 24 |
+| Hand-off views | read back by another tool | GDS, abstract, netlist (153,058 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (282.1 to 356.0 ps at SS, 182.1 to 234.6 ps at FF) lies 6.0 ps outside the neighbours' windows at both corners | run 24 |
 | CI | under 180 minutes, aim 20 | 22 min 17 s, exit 0, on a clean clone of db50767 (the flow of ac6a93d) with an empty home folder, beside another CI run; 21 min 16 s at 02c1de8 beside run 23's views and sign-off | commits db50767 and 02c1de8 |
 
 ## Sign-off
 
 `signoff run signoff/rysyn_mvm.toml --record` (signoff 1.6d, `-j 12`) in
-run 22's `make signoff`, on its final database, GDS, netlists and views,
-from the clean clone of commit 80e26cc moved to fd37490 (views only).
-Verdict: **SIGNOFF FAIL**.
+run 24's `make signoff`, on its final database, GDS, netlists and views,
+from a clone of commit 162e88f seeded with run 23's checkpoints up to the
+routing stage. Verdict:
+
+    SIGNOFF FAIL rysyn_mvm (not signed off): 26 passed; failed: slack,
+    electrical; open: rebuilt; not applicable: frozen, antenna, levels,
+    faults, record
 
 | Check | Result |
 |---|---|
-| lock, size, structure, placement, design, grid, bench, equiv, coverage, crossings, macros, gatesim, lvs, parasitics, corners, power, mutants, rtl, drc, ir, exceptions, clocks, electrical, slack, constrained, sdc, routing, goals | pass (28 checks) |
+| lock, size, structure, placement, design, grid, bench, equiv, coverage, crossings, macros, gatesim, lvs, parasitics, corners, power, mutants, rtl, drc, ir, exceptions, clocks, constrained, sdc, routing, goals | pass (26 checks) |
+| slack | 63 of 65: every timing item passed (setup +20.3 ps at SS in `func` and `capture`, +4.96 ps in `shift`; hold +3.99 ps at FF in `func` and `capture`, +6.5 ps in `shift`); the two pending rows of run 23's setup miss failed because nothing failed under them |
+| electrical | 19 of 20: no pin over 320 ps (worst 301.9 ps); the pending row of run 23's slew misses failed because nothing failed under it |
+| rebuilt | open, 1 of 10 under its pending row: run 24's models and scan definition differ from run 22's committed ones; run 24's are committed in 180e576, which drops the three rows |
 | frozen, antenna, levels, faults, record | not applicable (the kit has no antenna rules; no hardened block; no fault listed; `--record` wrote `runs/signoff.csv`) |
-| rebuilt | 1 of 10: the LEF passed; the eight models and the scan definition differ from run 21b's committed ones, built on another routed database; run 22's are committed in 8cb5c9a |
 
-Sign-off again on run 22's build at commit 8cb5c9a (its views and its
-`runs/signoff.csv`, no sign-off row in `signoff/pending`), `signoff run
-signoff/rysyn_mvm.toml -j 12 --out build/signoff/full2`, from 17:19:48 to
-17:49:49, with a CI run on a clean clone of 8cb5c9a beside it from 17:23:
+The own checks ran beside sign-off on the same files: reset, SLVT,
+utilization, shift IR and scan flush pass; the clock tree check fails at
+SS on the latest register alone (357.1 ps against 350 ps); the hand-off
+checks fail on the `func` models' insertion window alone (6.0 ps over at SS
+and at FF). Each open item is in `signoff/pending` with its figure.
 
-    SIGNOFF PASS rysyn_mvm: 30 passed; not applicable: frozen, antenna,
-    levels, faults
-
-`rebuilt` passed 10 of 10 and `record` 18 of 18; `slack` 63 of 63 as in
-run 22's own sign-off. The bench's twelve runs took 37.1 s (no note).
-
-Run 23's `make signoff` (af941bf, routing stage on from run 22's
-checkpoints, `--record`, its figures not committed) ended:
-
-    SIGNOFF FAIL rysyn_mvm (not signed off): 26 passed; failed: slack,
-    electrical, rebuilt; not applicable: frozen, antenna, levels, faults,
-    record
-
-The own checks ran beside run 22's sign-off on the same files: reset,
-SLVT, utilization, shift IR and scan flush pass; the clock tree check fails
-at SS on the latest register alone (354.9 ps against 350 ps); the hand-off
-checks fail on the `func` models' insertion window alone (3.9 ps over at
-SS, 3.4 ps at FF). Each open item is in `signoff/pending` with its figure.
+Earlier verdicts: run 22's `make signoff` (80e26cc) failed `rebuilt` alone,
+and a second sign-off on its build at 8cb5c9a, with its own views
+committed, gave SIGNOFF PASS (30 passed). Run 23's (af941bf) failed
+`slack`, `electrical` and `rebuilt`.
 
 ## Open items
 
@@ -174,76 +156,62 @@ area; the constraints of the three modes (sdc 33 of 33 items); scan
 stitching into sixteen chains 0.7% apart, with the chain check, the flush
 simulation and the scan definition; RTL freeze at c8a66d9; RTL against the
 final netlist; detailed routing of the repaired design; DRC, LVS and
-routing; setup and hold in every mode and corner (`slack` 63 of 63, run 22;
-the shift hold miss of run 21 at `scan_in[0]` closed by reading the routed
-parasitics before the shift constraints); clock slew and port skew
-(`clocks`, run 22); slew, capacitance and port buffers (`electrical`, run
-22); clock skew and the port registers' window at both corners (own check,
-run 22); utilization on the placed and the final database (run 22); static
-IR drop in shift (own check, run 22); the hand-off views of run 22 with
-their read-back checks, except the insertion window below; `rebuilt` and
-`record` against run 22's committed views and figures (second sign-off).
-These closures stand on run 22's final database; run 23, the current
-flow's first run, reopens `slack` and `electrical` by a few picoseconds
-(below).
+routing; setup and hold in every mode and corner (`slack`, every timing
+item, run 24; run 23's setup miss closed by reading the parasitics before
+the constraints in the ECO stage and the repair step); clock slew and port
+skew (`clocks`, run 24); slew, capacitance and port buffers (`electrical`,
+run 24; run 23's 7 pins closed by the ECO stage's swaps into SLVT); clock
+skew and the port registers' window at both corners (own check, run 24);
+utilization on the placed and the final database (run 24); static IR drop
+in shift (own check, run 24); the hand-off views of run 24 with their
+read-back checks, except the insertion window below; the bench's time (37.2
+s in run 24's sign-off, no note).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where it has a row:
 
-- Run 23, the current flow's first run, misses setup by 0.68 ps at SS
-  (`func`, `capture`: `hint_ready` to `u_queue.read_pointer[10]`, 2
-  endpoints) and slew at 7 pins (worst `wire20638/A` 336.8 ps against 320
-  ps), where run 22 passed both from the same placement with other routes.
-  The ECO stage mends slew and setup only by threshold swaps of RVT data
-  cells; these drivers (an INVx1, AO221 cells) are none. Its setup
-  reading (+12.8 ps) was not sign-off's because it read the functional
-  constraints before the parasitics, so that the stream ports' reference
-  register was another; since ac6a93d the ECO stage and
-  the repair step read the parasitics first, and on a copy of run 23's
-  database the ECO stage then read -1.0 ps and swapped to +11.8 ps (not
-  taken to sign-off). A scripted slew repair on the routed database that
-  resizes or buffers and routes the touched nets again is the next change. Run 23's views fail `rebuilt` against run 22's, which
-  stay committed.
-
-- One `make signoff` from a clean checkout with SIGNOFF PASS is not yet
-  shown. Runs 21 and 22 differed from global routing on: their placements
-  were equal, but the global routing stage's incremental guides differ on
-  one net from run to run (seven trials, at one thread as at twelve, with
-  address randomization off alike), and every later database and view
-  differed with them. Since af941bf the routing stage and the repair
-  stage's new routing step route from a full pin access and global route
-  of the final placement in a session of their own. Run 23 and a second
-  route from another global routing database gave equal guides, equal
-  routed DEF and equal extraction, and the repair stage's placement steps
-  gave equal DEF (record: [runs/run23_repeat.rst](runs/run23_repeat.rst)).
-  The repair stage's routing step, the ECO and final stages and the views
-  were not run twice; a clean run of the current commit is the test.
+- One `make signoff` from a clean checkout with SIGNOFF PASS: run 25 is
+  the test, and is running. Runs 21 and 22 differed from global routing
+  on, because the global routing stage's incremental guides differ on one
+  net from run to run; since af941bf the routing stage and the repair
+  stage's routing step route from a full pin access and global route of
+  the final placement in a session of their own. Run 23 and a second route
+  from another global routing database gave equal routed DEF and SPEF, and
+  the repair stage's placement steps gave equal DEF
+  ([runs/run23_repeat.rst](runs/run23_repeat.rst)). The repair stage's
+  routing step, the ECO and final stages and the views have not yet been
+  run twice from one routed database.
 - Clock insertion at SS: the latest `vclk` register,
-  `u_fetch.u_issue.queue_bank[1].slot[3].entry[25]`, lies at 354.9 ps
-  against 350 ps (run 22; run 21: 355.2 ps; run 20: 381.6 ps; run 16:
-  364.3 ps). Mean 325.7 ps, skew 53.1 ps and the port registers pass. The
-  hand-off models' `vclk` insertion window (280.5 to 353.9 ps at SS, 182.0
-  to 231.5 ps at FF) misses by 3.9 and 3.4 ps with it. Attempts so far:
-  split gates and the tree builder's trunk settings (run 16), a trunk
-  planned by hand (run 16), gate sizing at the tree stage (run 20), and run
-  21's fixed balancing target with trunks built again. What limits it is
-  the trunk's delay from the clock pin on the south edge through five
-  buffer levels of an H-tree rooted at the die's centre, about 286 ps at SS
-  on placement parasitics to the last trunk buffer ahead of the latest
-  gates.
-- Hold margin: +7.7 ps in `func` and +7.2 ps in `shift` at FF in sign-off,
-  against the ECO stage's 10 ps margin, which its swaps did not reach; the
-  ECO stage does not time `shift`.
-- Bench time: the twelve runs took 41 s in run 22's `make signoff` with the
-  own checks beside them (a note: over 40 s), and 37.1 s in the second
-  sign-off, which passed it without a note; 48 s in run 21's. It depends
-  on the machine's load.
+  `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]`, lies at 357.1 ps
+  against 350 ps (run 24; run 23: 358.8 ps; run 22: 354.9 ps; run 21: 355.2
+  ps; run 20: 381.6 ps; run 16: 364.3 ps). Mean 325.9 ps, skew 55.2 ps and
+  the port registers pass. The hand-off models' `vclk` insertion window
+  (282.1 to 356.0 ps at SS, 182.1 to 234.6 ps at FF) misses by 6.0 ps at
+  both corners with it. Attempts: split gates and the tree builder's trunk
+  settings (run 16), a trunk planned by hand (run 16), gate sizing at the
+  tree stage (run 20), and run 21's fixed balancing target with trunks
+  built again. What limits it is the trunk's delay from the clock pin on
+  the south edge through five buffer levels of an H-tree rooted at the
+  die's centre, about 286 ps at SS on placement parasitics to the last
+  trunk buffer ahead of the latest gates.
+- Hold margin: +3.99 ps in `func` and +6.5 ps in `shift` at FF in run 24's
+  sign-off, against the ECO stage's 10 ps margin, which its swaps did not
+  reach (the stage read +4.0 ps); the ECO stage does not time `shift`.
+- Bench time: met in run 24 (37.2 s) and run 23 (34.2 s); run 22's took 41
+  s with the own checks beside it (a note) and run 21's 48 s. It depends on
+  the machine's load, so the row stays in `signoff/pending`.
+- The ECO stage mends slew by threshold swaps alone, which keep the wires.
+  A pin whose driver is already SLVT, or whose swap would cost setup or
+  hold beyond the margins, would stay over the limit. Routing only the
+  changed nets after a resize or a buffer stopped with `DRT-1231` in runs
+  17 and 18, so no such step is in the flow.
 - The tree stage's shift hold steps read the shift constraints before their
   placement parasitics, so their scan port budgets count from another
   reference register than sign-off's; the routed shift step repairs after
   them in the right order, and they are left as they are.
-- Repair stage run time: routing the repaired design in full costs 41
-  minutes of its 51 (run 22), since routing only the changed nets
-  stopped with `DRT-1231` in runs 17 and 18 (cause unknown).
+- Repair stage run time: routing the repaired design in full costs 51
+  minutes of its 61 (run 24, with another run's early stages beside it;
+  run 22: 41 of 51), since routing only the changed nets stopped with
+  `DRT-1231` in runs 17 and 18 (cause unknown).
 - Finding: in run 19 the routed clock step named its 32 clones outside the
   shift constraints' gate pattern, so sign-off timed their registers on
   `vclk` in `shift`. The shift stages now stop on such a gate; runs 20 to
@@ -259,7 +227,9 @@ Open, each with its figure in `signoff/pending`:
   switches with both clocks high.
 - Detailed routing peaks at about 49 GB whatever its thread count, so a
   machine of 47 GB needs a swap file of at least 16 GB for `make signoff`;
-  two detailed routes cannot run side by side on it.
+  two detailed routes cannot run side by side on it, nor a detailed route
+  beside a sign-off run at `-j 12` (the kernel stopped run 25's first
+  routing stage at 46.6 GB with 24 GB of swap).
 - The macros have typical timing views only, so every figure through them is
   an estimate; both macros are black boxes in the GDS, judged by their LEF pins.
 
@@ -295,7 +265,9 @@ route 41 minutes), about 10 minutes for the ECO and final stages and the
 GDS, about 17 minutes for the views and 34 minutes of sign-off. Run 23's
 routing stage, with its full pin access and global route, took 2914 s
 (48.97 GB peak), and its repair stage's new routing step about 46 minutes
-of routing. Routed
+of routing. Run 24, from the repair stage on, took 1 h 58 min: 61 minutes
+of repair stage (full route 3063 s, 48.1 GB), 4 minutes of ECO, 6 of final
+stage, and about 50 minutes of views, own checks and sign-off. Routed
 shift hold is read with the routed parasitics before the shift
 constraints, so that the scan ports' reference register is the one that
 sign-off chooses. The `cts` stage sizes up or clones each clock
@@ -308,7 +280,9 @@ stage runs `flow/extract.tcl`, `flow/eco_clock.tcl` (the same gate step at
 66 ps on the extracted wires), `flow/eco_shift.tcl` and
 `flow/eco_repair.tcl` on the routed database, then `flow/eco_reroute.tcl`
 routes every signal net again, and `flow/eco.tcl` swaps
-thresholds after it, for setup, hold and slew, keeping every wire. Both shift stages stop if a clock gate named for a
+thresholds after it, for setup, hold and slew, keeping every wire (RVT to
+LVT, and LVT to SLVT for slew or where the RVT rounds end short of the
+setup margin, at most 1% of the cells in SLVT). Both shift stages stop if a clock gate named for a
 shift group lacks that group's generated clock under
 `constraints/shift.sdc`, which selects the gates by name. `make handoff` writes the GDS, the LEF abstract, Liberty
 models of `func` and `shift` at SS and FF (one corner a session), the netlist
