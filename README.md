@@ -10,9 +10,11 @@ is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 
 ![Signal routing of run 24 on M2 to M7 by layer, power grid left out, macros grey](runs/run24_signal_routing.png)
 
-Sign-off status (commit 180e576 and the documents after it): the flow of
-commit 162e88f passes every sign-off check on run 24's final database, and
-the hand-off views in `views/` are run 24's. Whether a clean checkout
+Sign-off status (commit 180e576 and the documents after it): on run 24's
+final database, from the flow of commit 162e88f, sign-off found no miss in
+the design; its verdict was SIGNOFF FAIL because three pending rows named
+misses that no longer occurred and `rebuilt` compared its views with older
+ones (below). The hand-off views in `views/` are now run 24's. Whether a clean checkout
 rebuilds them is the test of run 25, which is running (see below); until
 it has ended, one `make signoff` from a clean checkout with SIGNOFF PASS is
 not shown.
