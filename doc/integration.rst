@@ -11,8 +11,10 @@ specification, which this note does not repeat.
 The views in ``views/`` and every figure below come from the final database
 of run 24 of the run records, built with ``make signoff`` at commit 162e88f
 (RTL frozen at c8a66d9) from run 23's checkpoints up to the routing stage.
-Figures of another run name it. The README gives the sign-off verdict on
-these files and on the clean run that builds them again. The block's own
+Figures of another run name it. Run 25, a ``make signoff`` from a clean
+checkout of the same flow, built these views again equal to the committed
+ones (sign-off ``rebuilt`` 10 of 10) and gave SIGNOFF PASS; its final DEF
+equals run 24's. The block's own
 checks of the latest clock insertion and the models' insertion window fail
 by 7.1 and 6.0 ps, and those open items of the README apply to these views.
 A later database gives new views by the same make target, and its figures

@@ -140,3 +140,92 @@ hand-off checks failed on the ``func`` models' insertion window alone
 
 Commit 180e576 holds run 24's views, its ``runs/signoff.csv`` and its
 pictures, and drops the pending rows for ``rebuilt``, slew and setup.
+
+Run 25: the clean run
+---------------------
+
+A clean clone of 162e88f with an empty build folder ran ``make signoff
+THREADS=12 SIGNOFF_ARGS=--record`` from 01:10 UTC on 2026-12-26, beside
+run 24 (24 threads on 15 cores while both ran).
+
+- At 02:42 the kernel killed its routing stage (out of memory, 46.6 GB
+  peak for the router, with 24 GB of swap) while run 24's sign-off ran at
+  ``-j 12`` beside it. ``make`` stopped there.
+- At 03:08, once run 24 had ended, ``make signoff`` was started again in
+  the same checkout and build. It resumed at the routing stage; every
+  earlier checkpoint was the first try's.
+- At 03:08 the checkout was moved on to 180e576, which adds run 24's views,
+  its ``runs/signoff.csv``, its pictures and the new pending rows, and
+  changes no input of any stage. Sign-off in run 25 therefore compares its
+  views with run 24's.
+
+Stage times at 12 threads (``logs/*.time``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - peak
+   * - synthesis, floorplan, grid
+     - 183 s, 12 s, 13 s
+     - 1.2 GB
+   * - placement, scan
+     - 475 s, 113 s
+     - 3.6 GB
+   * - tree, shift hold at SS and FF
+     - 988 s, 252 s, 207 s
+     - 4.8 GB
+   * - global routing
+     - 1711 s (beside run 24's repair routing step)
+     - 5.7 GB
+   * - routing (second try)
+     - 2946 s
+     - 48.9 GB
+   * - repair: extract, clock, shift, slew and hold
+     - 51 s, 67 s, 134 s, 328 s
+     - 8.9 GB
+   * - repair: full route
+     - 2716 s
+     - 48.9 GB
+   * - ECO, final, GDS
+     - 247 s, 376 s, 18 s
+     - 5.8 GB
+
+What repeated, compared with run 23's and run 24's files:
+
+- ``1_synth.v`` and the databases of the floorplan, grid, placement, scan
+  and tree stages equal run 23's byte for byte.
+- The global routing guides (``7_groute.guide``) and the routing stage's
+  guides (``8_route.guide``) equal run 23's, and so does the routing
+  stage's report.
+- The repair stage's clock, shift and repair reports, its list of nets to
+  route and its full route's guides (``8_repair.guide``) equal run 24's.
+- The ECO stage's report equals run 24's.
+- The final DEF and the final netlist equal run 24's byte for byte. The
+  final SPEF is equal but for its date line. The GDS is equal but for the
+  dates in its library and structure headers.
+
+The views were built from 05:03 (about 15 minutes, each model session
+about two and a half minutes), and sign-off ran beside the own checks from
+about 05:18 to 05:45. Its verdict::
+
+    SIGNOFF PASS rysyn_mvm: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+``rebuilt`` passed 10 of 10: run 25's LEF, eight Liberty models and scan
+definition equal run 24's committed ones. ``slack`` passed 63 of 63 and
+``electrical`` 19 of 19. Every figure of sign-off's report equals run 24's,
+and ``runs/signoff.csv`` as run 25 wrote it equals run 24's; only the
+bench's simulation time differs (35.2 s, run 24: 37.2 s).
+
+``make signoff`` itself ended with exit status 2, because two own checks
+failed, as in run 24 and with the same figures: the clock tree check on
+``vclk`` insertion at SS (357.1 ps against 350 ps) and the hand-off checks on
+the ``func`` models' insertion window (282.1 to 356.0 ps at SS, 182.1 to
+234.6 ps at FF). Reset, SLVT (9 of 153,048 cells), utilization (54.0% and
+54.1%), shift IR (1.417%) and scan flush passed.
+
+A clean clone of fb6a16f (the flow of 162e88f with run 24's views) ran
+``.ci/run`` with an empty home folder from 04:58:57 to 05:20:41, beside run
+25's final stage and views: exit 0, in 21 min 44 s.

@@ -668,3 +668,21 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - drc, lvs, routing pass; worst slew 301.9 ps
      - rebuilt 1 of 10 against run 22's views; run 24's views committed in 180e576
+   * - 25
+     - 162e88f (moved to 180e576 before sign-off, no stage input changed)
+     - clean run, routing stage (second try; the first was killed for want of memory beside run 24's sign-off)
+     - as run 23
+     - as run 23
+     - as run 23
+     - 0
+     - guides and report equal to run 23's
+     - as run 23
+   * - 25
+     - 162e88f, 180e576
+     - sign-off, final database (setup at SS, hold at FF): SIGNOFF PASS, 29 passed; the final DEF and netlist equal run 24's
+     - 20.3 (func, capture); 4.96 (shift)
+     - 0.0
+     - 4.0 (func, capture); 6.5 (shift)
+     - 0
+     - drc, lvs, routing pass; worst slew 301.9 ps
+     - rebuilt 10 of 10 against run 24's views; own checks: clock tree and model window fail

@@ -10,58 +10,63 @@ is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 
 ![Signal routing of run 24 on M2 to M7 by layer, power grid left out, macros grey](runs/run24_signal_routing.png)
 
-Sign-off status (commit 180e576 and the documents after it): on run 24's
-final database, from the flow of commit 162e88f, sign-off found no miss in
-the design; its verdict was SIGNOFF FAIL because three pending rows named
-misses that no longer occurred and `rebuilt` compared its views with older
-ones (below). The hand-off views in `views/` are now run 24's. Whether a clean checkout
-rebuilds them is the test of run 25, which is running (see below); until
-it has ended, one `make signoff` from a clean checkout with SIGNOFF PASS is
-not shown.
+Sign-off: **SIGNOFF PASS** in run 25, one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` from a clean clone of commit 162e88f (RTL frozen at
+c8a66d9), on 2026-12-26: 29 checks passed, `rebuilt` 10 of 10 against the
+committed views, `slack` 63 of 63, `electrical` 19 of 19. This is release
+1.0: the flow and every stage input of commit 180e576, whose `views/` and
+`runs/signoff.csv` run 25 rebuilt and wrote equal. Two own checks fail by
+a few picoseconds, so `make signoff` ended with exit status 2 and the
+release is not run with `--release`:
 
-- Run 24 is a clone of 162e88f that took run 23's checkpoints up to the
-  routing stage and ran `make signoff THREADS=12 SIGNOFF_ARGS=--record`
-  from 01:10 to 03:08 UTC on 2026-12-26. Its verdict was SIGNOFF FAIL, 26
-  passed: `slack` and `electrical` failed only because their pending rows
-  listed misses that no longer occurred, and `rebuilt` compared run 24's
-  views with run 22's committed ones. Every timing item passed, setup
-  +20.3 ps in `func` and `capture` and +4.96 ps in `shift` at SS, hold
-  +3.99 ps in `func` and +6.5 ps in `shift` at FF, and no pin was over the
-  slew limit (worst 301.9 ps). Commit 180e576 commits its views, its
-  `runs/signoff.csv` and its pictures, and drops those rows.
+- the latest `vclk` register at SS lies at 357.1 ps against the 350 ps
+  insertion limit (mean 325.9 ps, skew 55.2 ps, port registers inside
+  their window);
+- with it, the timing models' `vclk` insertion window misses by 6.0 ps at
+  SS and at FF.
+
+Every other own check passes on run 25's final files: reset, SLVT (9 of
+153,048 cells), utilization, shift IR (1.417%), scan flush and the other
+hand-off checks. Hold is met with less than the ECO stage's 10 ps margin:
++3.99 ps in `func` at FF (Open items).
+
+- Run 24, a clone of 162e88f that took run 23's checkpoints up to the
+  routing stage, built the views that are committed (180e576). Its own
+  verdict was SIGNOFF FAIL only because three pending rows named misses
+  that no longer occurred and `rebuilt` compared its views with run 22's;
+  every timing and electrical item passed.
+- Run 25 began at 01:10 UTC beside run 24. The kernel stopped its routing
+  stage at 02:42 for want of memory while run 24's sign-off ran beside it;
+  `make signoff` was started again at 03:08 in the same checkout and build,
+  once run 24 had ended, and resumed at the routing stage. At 03:08 its
+  checkout was moved on to 180e576, which adds run 24's views and figures
+  and changes no input of any stage. It ended at 05:45.
+- Run 25 repeated the earlier runs exactly: every checkpoint up to the
+  tree stage and both routing stages' guides equal run 23's, and the
+  repair stage's reports and guides, the ECO stage's report, the final DEF
+  and netlist equal run 24's; the SPEF and GDS differ only in their dates.
 - What mended run 23's misses: ac6a93d reads the routed parasitics before
-  the functional constraints in the ECO stage and the repair step, so that
-  the stream ports' reference register is the one sign-off chooses (run
+  the functional constraints in the ECO stage and the repair step (run
   23's setup miss of 0.68 ps); 162e88f lets the ECO stage's slew swaps take
-  a driver on to SLVT (9 cells in run 24, against the specification's 25%
-  limit), since the 7 pins over the limit in run 23 had LVT drivers on
-  long nets whose routes moved to other layers in the repair stage's full
-  route. The record is [runs/run24_release.rst](runs/run24_release.rst).
-- Two own checks fail by a few picoseconds: the latest `vclk` register at
-  SS lies at 357.1 ps against the 350 ps insertion limit, and the timing
-  models' insertion window misses by 6.0 ps at SS and at FF (Open items).
-- Run 25 is a clean clone of 162e88f, started at 01:10 UTC beside run 24
-  with `make signoff THREADS=12 SIGNOFF_ARGS=--record`. The kernel stopped
-  its routing stage at 02:42 for want of memory while run 24's sign-off
-  ran beside it; `make signoff` was started again at 03:08, once run 24
-  had ended, and resumed at the routing stage. At 03:08 its checkout was
-  moved on to 180e576, which changes no input of any stage, so that its
-  sign-off compares its views with run 24's.
+  a driver on to SLVT (run 23's 7 pins over 320 ps had LVT drivers on long
+  nets whose routes moved to other layers in the repair stage's full
+  route). The record is [runs/run24_release.rst](runs/run24_release.rst).
 
-Pictures of run 24's final database: the routing above,
+Pictures of the final database of runs 24 and 25 (equal DEF): the routing above,
 [units](runs/run24_units.png) (registers by unit) and
 [clock tree](runs/run24_clock_tree.png) (routed clock nets, trunks red,
 gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
 `scripts/unit_map.py` from its DEF.
 
 What is closed and what is open is listed under Open items. The figures of
-the table name their run and commit; where run 24 has no figure, the
-latest earlier run's stands.
+the table name their run and commit; runs 24 and 25 have equal final
+databases and equal sign-off figures (but the bench's time), and where
+they have no figure, the latest earlier run's stands.
 
 ## Targets and results
 
-Run 24 is the seeded run above (commit 162e88f, RTL c8a66d9, run 23's
-checkpoints up to the routing stage), recorded with run 25 in
+Run 25 is the clean release run above and run 24 the seeded run that built
+the committed views (commit 162e88f, RTL c8a66d9), both recorded in
 [runs/run24_release.rst](runs/run24_release.rst). Run 23, the first run of
 the flow that repeats from global routing (af941bf), is recorded in
 [runs/run23_repeat.rst](runs/run23_repeat.rst). Run 22, the clean clone of
@@ -87,61 +92,63 @@ views only, so every timing figure that involves them is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | run 22 sign-off, 80e26cc |
+| Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | run 25 sign-off, 162e88f |
 | Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 (the bench is unchanged since) |
-| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; the runs took 37.2 s of simulation in run 24's `make signoff` with the own checks beside them (run 23: 34.2 s; run 22: 41 s, a note; run 21: 48 s) | run 24 sign-off, 162e88f |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | run 22 sign-off, 80e26cc |
-| Mutants | every mutant caught, or a better test | 100% of mutants and of control mutants; mutants 2 of 2 items; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | run 22 sign-off, 80e26cc |
-| Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,285 synthesized cells counted by sign-off, 18,050 registers, `LANES` 4; 153,158 cells in the final database (run 21: 153,123) | run 22 sign-off, 80e26cc |
+| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; the runs took 35.2 s of simulation in run 25's `make signoff` with the own checks beside them (run 24: 37.2 s; run 23: 34.2 s; run 22: 41 s, a note; run 21: 48 s) | run 25 sign-off, 162e88f |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | run 25 sign-off, 162e88f |
+| Mutants | every mutant caught, or a better test | 100% of mutants and of control mutants; mutants 2 of 2 items; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | run 25 sign-off, 162e88f |
+| Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,285 synthesized cells counted by sign-off, 18,050 registers, `LANES` 4; 153,048 cells in the final database (run 22: 153,158) | run 25 sign-off, 162e88f |
 | Outline | die at most 65,000 um2; 54% starting utilization, 1.2:1 | core 273.456 x 227.880 um, die 277.776 x 232.200 um (64,500 um2); 54.0% at the start, 58.1% of the core with macros in the final database | run 22, 80e26cc |
 | Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | runs 16 to 22: -159.4 ps, TNS -3.748 ns, on the synchronized reset's fanout buffers, met after the tree; runs 10, 12 and 13: -44.2 ps | run 22, 80e26cc (its placed database equals runs 20 and 21's byte for byte) |
 | Setup and hold at SS, func, after tree and repair | met | setup +0.1 ps, hold +7.7 ps, 157,686 instances (run 20: +0.9 and +5.0 ps, 160,690) | runs 21 and 22 (equal tree databases), 1d058b7 and 80e26cc |
 | Clock tree at the tree stage | insertion at most 350 ps, skew within 80 ps | gate slew step as run 20 (324 gates over 56 ps, 331 sized up, 60 cloned); trunks built again after it (175 buffers taken out), no gate over 56 ps after; balancing 976 delay buffers to a fixed target of 388.9 ps (run 20: 3070, target raised from 408.6 to 430.4 ps); own check on placement parasitics: `vclk` insertion 451.3 ps at SS (mean 415.1 ps), skew 64.4 ps, port registers 407.8 to 431.2 ps (run 20's tree, same session: 504.9 ps, mean 455.9 ps, 81.8 ps, 437.2 to 474.2 ps) | run 21, 1d058b7 (run 22's tree database equals it) |
 | Setup and hold at SS, func, global routing and repair | met, no overflow | setup -55.1 ps and hold -5.2 ps routed; +11.9 and +9.9 ps repaired (10 ps margins asked), no overflow, 159,932 instances | runs 21 and 22 (equal reports; the guides differ on one net) |
-| Detailed routing | no violation | routing stage: 0 violations, 1,002,149 um, 1,492,370 vias, 2914 s at 12 threads, 48.97 GB peak (run 23's database, which run 24 took; a second route from another global routing database gave the same DEF) | run 23, af941bf (the routing stage is unchanged in 162e88f) |
-| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | shift hold at FF -2.4 ps (1 endpoint) before, +10.0 ps after (256 buffers); func, read with the routed parasitics before the constraints: setup +16.6 ps, hold -17.7 ps (7), 8 slew violations before; 334 instances changed or added; then a full detailed route, 0 violations, 1,000,959 um, 1,493,306 vias, 3063 s for the step, 48.1 GB peak | run 24, 162e88f |
-| Setup and hold after the ECO stage | met, 10 ps margin, no slew violation | extracted: setup +1.4 ps at SS, hold +4.0 ps at FF, 8 pins over 320 ps (22 over the stage's 304 ps target); after 5 setup, 10 hold and 12 slew swaps (9 cells to SLVT): setup +20.3 ps, hold +4.0 ps (the 10 ps hold margin not reached), no pin over 304 ps | run 24, 162e88f |
-| Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +20.3 / +31.0 ps, TT +185.2 / +18.8 ps, FF +272.5 / +4.0 ps; `shift`: SS +5.0 / +17.3 ps, TT +269.3 / +15.7 ps, FF +406.6 / +6.5 ps (run 23: setup -0.68 ps at SS in `func` and `capture`) | run 24 sign-off, 162e88f |
-| Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | no pin over; worst 301.9 ps at SS on `load_slew20646/A`, 17.74 fF at FF; clock pins: worst 49.8 ps at TT (run 23: 7 pins over 320 ps, worst 336.8 ps) | run 24 sign-off, 162e88f |
-| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` passes 7 of 7 items on the final netlist, with `equiv`, `structure` and `crossings` | run 22 sign-off, 80e26cc |
-| DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (86,330 markers in 16 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | run 24 sign-off, 162e88f |
-| Static IR drop, functional | 2.4% at the peak workload | VDD 0.86% (5.43 mV), VSS 0.89% (5.59 mV), ideal supplies on the 22 M9 pin shapes of each rail | run 24 sign-off |
-| Power | (no limit) | 69.55 mW at the peak workload, the macros' part (44.8 mW) from their typical views (an estimate) | run 24 sign-off |
-| Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | FAIL on one item: `vclk` at SS 357.1 ps at `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]` (mean 325.9 ps); skew 55.2 ps; at FF 234.2 and 41.1 ps; `hclk` 286.3 and 34.0 ps at SS, 175.7 and 18.2 ps at FF; the 707 port registers at 318.6 to 340.7 ps at SS (270 to 350 ps) and 206.4 to 220.4 ps at FF (174.1 to 225.7 ps), inside (run 23: 358.8 ps; run 22: 354.9 ps; run 20: 381.6 ps) | run 24, 162e88f |
+| Detailed routing | no violation | routing stage: 0 violations, 1,002,149 um, 1,492,370 vias, 2914 s at 12 threads, 48.97 GB peak (run 23's database, which run 24 took; a second route from another global routing database gave the same DEF; run 25's clean routing stage: equal guides and report, 2946 s, 48.9 GB) | runs 23 and 25, af941bf and 162e88f (the routing stage is unchanged) |
+| Repair stage on the routed database | clock pins within 66 ps at SS (the stage's target for sign-off's 60 ps at TT), shift and func hold with 10 ps margin | shift hold at FF -2.4 ps (1 endpoint) before, +10.0 ps after (256 buffers); func, read with the routed parasitics before the constraints: setup +16.6 ps, hold -17.7 ps (7), 8 slew violations before; 334 instances changed or added; then a full detailed route, 0 violations, 1,000,959 um, 1,493,306 vias, 3063 s for the step, 48.1 GB peak | runs 24 and 25, 162e88f |
+| Setup and hold after the ECO stage | met, 10 ps margin, no slew violation | extracted: setup +1.4 ps at SS, hold +4.0 ps at FF, 8 pins over 320 ps (22 over the stage's 304 ps target); after 5 setup, 10 hold and 12 slew swaps (9 cells to SLVT): setup +20.3 ps, hold +4.0 ps (the 10 ps hold margin not reached), no pin over 304 ps | runs 24 and 25, 162e88f |
+| Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +20.3 / +31.0 ps, TT +185.2 / +18.8 ps, FF +272.5 / +4.0 ps; `shift`: SS +5.0 / +17.3 ps, TT +269.3 / +15.7 ps, FF +406.6 / +6.5 ps (run 23: setup -0.68 ps at SS in `func` and `capture`) | runs 24 and 25 sign-off, 162e88f |
+| Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | no pin over; worst 301.9 ps at SS on `load_slew20646/A`, 17.74 fF at FF; clock pins: worst 49.8 ps at TT (run 23: 7 pins over 320 ps, worst 336.8 ps) | runs 24 and 25 sign-off, 162e88f |
+| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` passes 7 of 7 items on the final netlist, with `equiv`, `structure` and `crossings` | run 25 sign-off, 162e88f |
+| DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (86,330 markers in 16 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | runs 24 and 25 sign-off, 162e88f |
+| Static IR drop, functional | 2.4% at the peak workload | VDD 0.86% (5.43 mV), VSS 0.89% (5.59 mV), ideal supplies on the 22 M9 pin shapes of each rail | runs 24 and 25 sign-off |
+| Power | (no limit) | 69.55 mW at the peak workload, the macros' part (44.8 mW) from their typical views (an estimate) | runs 24 and 25 sign-off |
+| Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | FAIL on one item: `vclk` at SS 357.1 ps at `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]` (mean 325.9 ps); skew 55.2 ps; at FF 234.2 and 41.1 ps; `hclk` 286.3 and 34.0 ps at SS, 175.7 and 18.2 ps at FF; the 707 port registers at 318.6 to 340.7 ps at SS (270 to 350 ps) and 206.4 to 220.4 ps at FF (174.1 to 225.7 ps), inside (run 23: 358.8 ps; run 22: 354.9 ps; run 20: 381.6 ps) | runs 24 and 25, 162e88f |
 | Shift: `scan_en` to the shift gates | 1 ns, the sign-off's limit on a path delay | -1057.5 ps before the shift stage's setup repair at SS, +1.4 ps after (own report, placement parasitics); in sign-off `shift` setup at SS is +16.0 ps, and `constrained` passes | run 22, 80e26cc |
 | Scan chains | 16, within 5%, four a group | 16 of 1124 to 1132 flip-flops (0.7% apart), the 559 `hclk` flip-flops last in their chains | run 13, d4cd511 |
-| SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 9 of 153,048 final cells (112,893 RVT, 40,146 LVT, 9 SLVT: the ECO stage's slew swaps) | run 24 |
-| Utilization | 54% at the start | 54.0% on the placed database; 54.1% on the final database (netlist cells and macros); 48.9% of the free core, 58.1% of the core with macros | run 24 |
-| Static IR drop in shift, own check | at most 3% per rail | pass: 1.417% at worst (group 1, VSS) | run 24 |
-| Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | run 24 |
-| Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | run 24 |
-| Hand-off views | read back by another tool | GDS, abstract, netlist (153,058 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (282.1 to 356.0 ps at SS, 182.1 to 234.6 ps at FF) lies 6.0 ps outside the neighbours' windows at both corners | run 24 |
-| CI | under 180 minutes, aim 20 | 22 min 17 s, exit 0, on a clean clone of db50767 (the flow of ac6a93d) with an empty home folder, beside another CI run; 21 min 16 s at 02c1de8 beside run 23's views and sign-off | commits db50767 and 02c1de8 |
+| SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 9 of 153,048 final cells (112,893 RVT, 40,146 LVT, 9 SLVT: the ECO stage's slew swaps) | runs 24 and 25 |
+| Utilization | 54% at the start | 54.0% on the placed database; 54.1% on the final database (netlist cells and macros); 48.9% of the free core, 58.1% of the core with macros | runs 24 and 25 |
+| Static IR drop in shift, own check | at most 3% per rail | pass: 1.417% at worst (group 1, VSS) | runs 24 and 25 |
+| Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | runs 24 and 25 |
+| Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | runs 24 and 25 |
+| Hand-off views | read back by another tool | GDS, abstract, netlist (153,058 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (282.1 to 356.0 ps at SS, 182.1 to 234.6 ps at FF) lies 6.0 ps outside the neighbours' windows at both corners | runs 24 and 25 |
+| CI | under 180 minutes, aim 20 | 21 min 44 s, exit 0, on a clean clone of fb6a16f (the flow of 162e88f, run 24's views) with an empty home folder, beside run 25's views; 22 min 17 s at db50767 | commits fb6a16f and db50767 |
 
 ## Sign-off
 
 `signoff run signoff/rysyn_mvm.toml --record` (signoff 1.6d, `-j 12`) in
-run 24's `make signoff`, on its final database, GDS, netlists and views,
-from a clone of commit 162e88f seeded with run 23's checkpoints up to the
-routing stage. Verdict:
+run 25's `make signoff`, on its final database, GDS, netlists and views,
+from a clean clone of commit 162e88f moved to 180e576 (views and figures
+only) before sign-off, from about 05:18 to 05:45 UTC on 2026-12-26:
 
-    SIGNOFF FAIL rysyn_mvm (not signed off): 26 passed; failed: slack,
-    electrical; open: rebuilt; not applicable: frozen, antenna, levels,
-    faults, record
+    SIGNOFF PASS rysyn_mvm: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
 
 | Check | Result |
 |---|---|
-| lock, size, structure, placement, design, grid, bench, equiv, coverage, crossings, macros, gatesim, lvs, parasitics, corners, power, mutants, rtl, drc, ir, exceptions, clocks, constrained, sdc, routing, goals | pass (26 checks) |
-| slack | 63 of 65: every timing item passed (setup +20.3 ps at SS in `func` and `capture`, +4.96 ps in `shift`; hold +3.99 ps at FF in `func` and `capture`, +6.5 ps in `shift`); the two pending rows of run 23's setup miss failed because nothing failed under them |
-| electrical | 19 of 20: no pin over 320 ps (worst 301.9 ps); the pending row of run 23's slew misses failed because nothing failed under it |
-| rebuilt | open, 1 of 10 under its pending row: run 24's models and scan definition differ from run 22's committed ones; run 24's are committed in 180e576, which drops the three rows |
-| frozen, antenna, levels, faults, record | not applicable (the kit has no antenna rules; no hardened block; no fault listed; `--record` wrote `runs/signoff.csv`) |
+| lock, rebuilt, size, structure, placement, design, grid, bench, equiv, coverage, crossings, macros, gatesim, lvs, parasitics, corners, power, mutants, rtl, drc, ir, exceptions, clocks, electrical, slack, constrained, sdc, routing, goals | pass (29 checks); `rebuilt` 10 of 10 against run 24's views, `slack` 63 of 63, `electrical` 19 of 19 |
+| frozen, antenna, levels, faults, record | not applicable (the kit has no antenna rules; no hardened block; no fault listed; `--record` wrote `runs/signoff.csv`, equal to the committed one) |
 
 The own checks ran beside sign-off on the same files: reset, SLVT,
 utilization, shift IR and scan flush pass; the clock tree check fails at
 SS on the latest register alone (357.1 ps against 350 ps); the hand-off
 checks fail on the `func` models' insertion window alone (6.0 ps over at SS
 and at FF). Each open item is in `signoff/pending` with its figure.
+
+Run 24's `make signoff` (162e88f, from run 23's checkpoints up to the
+routing stage) gave the same figures and ended SIGNOFF FAIL, 26 passed:
+`slack` and `electrical` failed on their pending rows alone, which named
+run 23's misses, and `rebuilt` compared its views with run 22's. Its views
+and figures are the committed ones.
 
 Earlier verdicts: run 22's `make signoff` (80e26cc) failed `rebuilt` alone,
 and a second sign-off on its build at 8cb5c9a, with its own views
@@ -159,32 +166,27 @@ stitching into sixteen chains 0.7% apart, with the chain check, the flush
 simulation and the scan definition; RTL freeze at c8a66d9; RTL against the
 final netlist; detailed routing of the repaired design; DRC, LVS and
 routing; setup and hold in every mode and corner (`slack`, every timing
-item, run 24; run 23's setup miss closed by reading the parasitics before
+item, runs 24 and 25; run 23's setup miss closed by reading the parasitics before
 the constraints in the ECO stage and the repair step); clock slew and port
-skew (`clocks`, run 24); slew, capacitance and port buffers (`electrical`,
-run 24; run 23's 7 pins closed by the ECO stage's swaps into SLVT); clock
-skew and the port registers' window at both corners (own check, run 24);
-utilization on the placed and the final database (run 24); static IR drop
-in shift (own check, run 24); the hand-off views of run 24 with their
-read-back checks, except the insertion window below; the bench's time (37.2
-s in run 24's sign-off, no note).
+skew (`clocks`, runs 24 and 25); slew, capacitance and port buffers (`electrical`,
+runs 24 and 25; run 23's 7 pins closed by the ECO stage's swaps into SLVT); clock
+skew and the port registers' window at both corners (own check, runs 24 and 25);
+utilization on the placed and the final database (runs 24 and 25); static IR drop
+in shift (own check, runs 24 and 25); the hand-off views of run 24 with their
+read-back checks, except the insertion window below; the bench's time (35.2
+s in run 25's sign-off, no note); one `make signoff` from a clean checkout
+with SIGNOFF PASS, whose views equal the committed ones (run 25). Runs 21
+and 22 differed from global routing on, because the global routing stage's
+incremental guides differ on one net from run to run; since af941bf the
+routing stage and the repair stage's routing step route from a full pin
+access and global route of the final placement, and run 25 repeated runs
+23 and 24 to the final DEF.
 
 Open, each with its figure in `signoff/pending` where it has a row:
 
-- One `make signoff` from a clean checkout with SIGNOFF PASS: run 25 is
-  the test, and is running. Runs 21 and 22 differed from global routing
-  on, because the global routing stage's incremental guides differ on one
-  net from run to run; since af941bf the routing stage and the repair
-  stage's routing step route from a full pin access and global route of
-  the final placement in a session of their own. Run 23 and a second route
-  from another global routing database gave equal routed DEF and SPEF, and
-  the repair stage's placement steps gave equal DEF
-  ([runs/run23_repeat.rst](runs/run23_repeat.rst)). The repair stage's
-  routing step, the ECO and final stages and the views have not yet been
-  run twice from one routed database.
 - Clock insertion at SS: the latest `vclk` register,
   `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]`, lies at 357.1 ps
-  against 350 ps (run 24; run 23: 358.8 ps; run 22: 354.9 ps; run 21: 355.2
+  against 350 ps (runs 24 and 25; run 23: 358.8 ps; run 22: 354.9 ps; run 21: 355.2
   ps; run 20: 381.6 ps; run 16: 364.3 ps). Mean 325.9 ps, skew 55.2 ps and
   the port registers pass. The hand-off models' `vclk` insertion window
   (282.1 to 356.0 ps at SS, 182.1 to 234.6 ps at FF) misses by 6.0 ps at
@@ -195,12 +197,12 @@ Open, each with its figure in `signoff/pending` where it has a row:
   the south edge through five buffer levels of an H-tree rooted at the
   die's centre, about 286 ps at SS on placement parasitics to the last
   trunk buffer ahead of the latest gates.
-- Hold margin: +3.99 ps in `func` and +6.5 ps in `shift` at FF in run 24's
-  sign-off, against the ECO stage's 10 ps margin, which its swaps did not
+- Hold margin: +3.99 ps in `func` and +6.5 ps in `shift` at FF in the
+  sign-off of runs 24 and 25, against the ECO stage's 10 ps margin, which its swaps did not
   reach (the stage read +4.0 ps); the ECO stage does not time `shift`.
-- Bench time: met in run 24 (37.2 s) and run 23 (34.2 s); run 22's took 41
-  s with the own checks beside it (a note) and run 21's 48 s. It depends on
-  the machine's load, so the row stays in `signoff/pending`.
+- Bench time: met in runs 25 (35.2 s), 24 (37.2 s) and 23 (34.2 s); run
+  22's took 41 s with the own checks beside it (a note) and run 21's 48 s.
+  It depends on the machine's load, so the row stays in `signoff/pending`.
 - The ECO stage mends slew by threshold swaps alone, which keep the wires.
   A pin whose driver is already SLVT, or whose swap would cost setup or
   hold beyond the margins, would stay over the limit. Routing only the
@@ -244,10 +246,9 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit db50767 (the flow of ac6a93d) ran `.ci/run` in 22 min 17 s, exit
-0, with an empty home folder, beside another CI run; clean clones of
-97bc616 and 02c1de8 (the flow of af941bf) took 21 min 54 s and 21 min 16 s,
-exit 0. Later commits change documents only. Each
+of commit fb6a16f (the flow of 162e88f with run 24's views) ran `.ci/run`
+in 21 min 44 s, exit 0, with an empty home folder, beside run 25's views
+and own checks; a clean clone of db50767 took 22 min 17 s, exit 0. Later commits change documents only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
