@@ -41,7 +41,7 @@ hand-off checks. Hold is met with less than the ECO stage's 10 ps margin:
   once run 24 had ended, and resumed at the routing stage. At 03:08 its
   checkout was moved on to 180e576, which adds run 24's views and figures
   and changes no input of any stage. It ended at 05:45.
-- Run 25 repeated the earlier runs exactly: every checkpoint up to the
+- Run 25 repeated the earlier runs in every file compared: every checkpoint up to the
   tree stage and both routing stages' guides equal run 23's, and the
   repair stage's reports and guides, the ECO stage's report, the final DEF
   and netlist equal run 24's; the SPEF and GDS differ only in their dates.
@@ -59,8 +59,8 @@ gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
 `scripts/unit_map.py` from its DEF.
 
 What is closed and what is open is listed under Open items. The figures of
-the table name their run and commit; runs 24 and 25 have equal final
-databases and equal sign-off figures (but the bench's time), and where
+the table name their run and commit; runs 24 and 25 have an equal final
+DEF and equal sign-off figures (but the bench's time), and where
 they have no figure, the latest earlier run's stands.
 
 ## Targets and results
@@ -121,7 +121,7 @@ views only, so every timing figure that involves them is an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | runs 24 and 25 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | runs 24 and 25 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist (153,058 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (282.1 to 356.0 ps at SS, 182.1 to 234.6 ps at FF) lies 6.0 ps outside the neighbours' windows at both corners | runs 24 and 25 |
-| CI | under 180 minutes, aim 20 | 21 min 44 s, exit 0, on a clean clone of fb6a16f (the flow of 162e88f, run 24's views) with an empty home folder, beside run 25's views; 22 min 17 s at db50767 | commits fb6a16f and db50767 |
+| CI | under 180 minutes, aim 20 | 21 min 59 s, exit 0, on a clean clone of c972916 (release 1.0) with an empty home folder; 21 min 44 s at fb6a16f beside run 25's views | commits c972916 and fb6a16f |
 
 ## Sign-off
 
@@ -246,9 +246,9 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, and the
 GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit fb6a16f (the flow of 162e88f with run 24's views) ran `.ci/run`
-in 21 min 44 s, exit 0, with an empty home folder, beside run 25's views
-and own checks; a clean clone of db50767 took 22 min 17 s, exit 0. Later commits change documents only. Each
+of commit c972916 (release 1.0) ran `.ci/run` in 21 min 59 s, exit 0,
+with an empty home folder; a clean clone of fb6a16f took 21 min 44 s,
+exit 0, beside run 25's views and own checks. Later commits change documents only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
