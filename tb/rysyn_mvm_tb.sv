@@ -1286,6 +1286,101 @@ module rysyn_mvm_tb;
       reg_expect(REG_STATUS, 32'h0, STATUS_CFG_ERROR | STATUS_BUSY | STATUS_ABORTED, " after an accepted start");
       limit_sweep(30);
       check_counters("after the configurations at the limits");
+
+      // block row above the last source rows
+      next_stripe_on_done();
+    endtask
+
+    // ROWS 1 maps entry rows 0 and 1 of 30, so the last record leaves long before the last beat. The stripe ends
+    // only when both are done, and a stripe started on its DONE gets its beats behind any that are still owed.
+    task automatic next_stripe_on_done();
+      stripe_config first = new();
+      stripe_config second;
+      motion_field first_field;
+      motion_field second_field;
+      bit [31:0] status;
+      bit [31:0] irq;
+      bit complete;
+      int cycles = 0;
+      int done_beats;
+      int start_beats;
+
+      reg_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ABORT | IRQ_REFUSED);
+      hint_ready_percent = 100;
+      source_gap_percent = 92;
+
+      first.stripe_x0 = 0;
+      first.src_words = 8;
+      first.src_rows = 30;
+      first.var_thresh = 16'hffff;
+      first.set_rendition(0, 128, 0, 7, 1);
+      first_field = random_field(first, default_shape());
+      write_config(first);
+      start_stripe(first, first_field);
+
+      // slow source until the block row has left
+      while (expected_next < expected_records.size() && cycles < 3000) begin
+        @(posedge vclk);
+        cycles++;
+      end
+      source_gap_percent = 0;
+      wait_end(IRQ_DONE, 200, status, irq, "DONE of a stripe with unmapped rows");
+      if (source_next != first_field.beats())
+        fail($sformatf("stripe with unmapped rows ended with %0d of %0d beats taken", source_next,
+                       first_field.beats()));
+      if (expected_next != expected_records.size())
+        fail($sformatf("stripe with unmapped rows ended with %0d of %0d records sent", expected_next,
+                       expected_records.size()));
+      count_contrib += stripe_contrib;
+      count_overflow += stripe_overflow;
+
+      // next stripe started on DONE
+      second = first.copy();
+      second.src_words = 4;
+      second.src_rows = 6;
+      second.set_rendition(0, 128, 0, 3, 3);
+      second_field = random_field(second, default_shape());
+      done_beats = source_next;
+      reg_write(REG_IRQ_STATUS, IRQ_DONE);
+      write_config(second);
+      reg_write(REG_CTRL, CTRL_START);
+      start_beats = source_next;
+      if (start_beats != done_beats)
+        fail($sformatf("%0d beats taken between DONE and the next START", start_beats - done_beats));
+
+      // its beats queued behind those still owed
+      model.clear();
+      model.map_stripe(second, second_field);
+      stripe_contrib = model.contributions;
+      stripe_overflow = model.overflows;
+      expected_records = model.records;
+      expected_next = 0;
+      for (int n = 0; n < second_field.beats(); n++)
+        source_beats.push_back(second_field.beat(n));
+
+      wait_end(IRQ_DONE, 200, status, irq, "DONE of the stripe started on DONE");
+      if (source_next - start_beats != second_field.beats())
+        fail($sformatf("stripe started on DONE took %0d beats up to its DONE, expected %0d", source_next - start_beats,
+                       second_field.beats()));
+      if (expected_next != expected_records.size())
+        fail($sformatf("stripe started on DONE ended with %0d of %0d records sent", expected_next,
+                       expected_records.size()));
+      if (irq & (IRQ_ABORT | IRQ_REFUSED))
+        fail($sformatf("IRQ_STATUS 0x%0h at the end of the stripe started on DONE", irq));
+      if (status & (STATUS_CFG_ERROR | STATUS_ABORTED))
+        fail($sformatf("STATUS 0x%0h at the end of the stripe started on DONE", status));
+
+      // nothing left over
+      wait_stripe_traffic(2000, complete);
+      if (source_next < source_beats.size())
+        fail($sformatf("%0d source beats never taken", source_beats.size() - source_next));
+      source_armed = 1'b0;
+      source_beats.delete();
+      source_next = 0;
+      count_contrib += stripe_contrib;
+      count_overflow += stripe_overflow;
+      reg_write(REG_IRQ_STATUS, IRQ_DONE);
+      check_counters("after the stripe started on DONE");
     endtask
 
     // 2:1 uni-predicted: the stream holds the rate to a block every eight cycles
@@ -1824,6 +1919,85 @@ module rysyn_mvm_tb;
         @(posedge hclk);
       finish_stripe();
       check_counters("after hrst_n, counters kept");
+
+      // first access after hrst_n in a stripe
+      first_access_after_hreset();
+    endtask
+
+    // hrst_n at its minimum length three times in one stripe, each time with an access in the first cycle after it
+    task automatic first_access_after_hreset();
+      stripe_config config_ = new();
+      motion_field field;
+      ahb_result_t result;
+      int ids[2];
+      bit complete;
+      bit [31:0] value;
+
+      config_.src_words = 16;
+      config_.src_rows = 16;
+      config_.var_thresh = 900;
+      set_full_width(config_, 0, 128);
+      field = random_field(config_, default_shape());
+      reg_write(REG_IRQ_ENABLE, IRQ_DONE | IRQ_ABORT | IRQ_REFUSED);
+      write_config(config_);
+      source_gap_percent = 60;
+      hint_ready_percent = 100;
+      start_stripe(config_, field);
+      while (source_next < 40)
+        @(posedge vclk);
+
+      // STATUS in the first two cycles
+      @(posedge hclk);
+      assert_hreset(4);
+      ahb_pipelined = 1'b1;
+      foreach (ids[n])
+        ahb_post(1'b0, REG_STATUS, '0, 3'd2, 1'b0, 0, ids[n]);
+      foreach (ids[n]) begin
+        ahb_collect(ids[n], result);
+        if (result.lost || result.error || result.waits != 1 - n || result.rdata != STATUS_BUSY)
+          fail($sformatf("STATUS read in cycle %0d after hrst_n: 0x%08h lost %0d error %0d after %0d wait states", n + 1,
+                         result.rdata, result.lost, result.error, result.waits));
+      end
+      ahb_pipelined = 1'b0;
+
+      // START in the first cycle
+      @(posedge hclk);
+      assert_hreset(4);
+      ahb_post(1'b1, REG_CTRL, CTRL_START, 3'd2, 1'b0, 0, ids[0]);
+      ahb_collect(ids[0], result);
+      if (result.lost || !result.error || result.plain_waits != 2)
+        fail($sformatf("START in the first cycle after hrst_n: lost %0d error %0d after %0d plain wait states",
+                       result.lost, result.error, result.plain_waits));
+
+      // a START that was taken would have been checked and refused by now
+      repeat (START_CHECK_CYCLES + 10)
+        @(posedge hclk);
+      reg_expect(REG_IRQ_STATUS, 32'h0, '1, " after START in the first cycle after hrst_n");
+      reg_expect(REG_STATUS, STATUS_BUSY, '1, " after START in the first cycle after hrst_n");
+
+      // settings write in the first cycle
+      @(posedge hclk);
+      assert_hreset(4);
+      ahb_post(1'b1, REG_SRC_WORDS, 32'h5, 3'd2, 1'b0, 0, ids[0]);
+      ahb_collect(ids[0], result);
+      if (result.lost || !result.error || result.plain_waits != 1)
+        fail($sformatf("SRC_WORDS write in the first cycle after hrst_n: lost %0d error %0d after %0d plain wait states",
+                       result.lost, result.error, result.plain_waits));
+      reg_expect(REG_SRC_WORDS, 32'h0, '1, " after a write in the first cycle after hrst_n");
+      if (source_next >= source_beats.size())
+        fail("stripe took its last beat before the accesses after hrst_n were done");
+
+      // the stripe ends on its own settings
+      wait_stripe_traffic(20000, complete);
+      source_armed = 1'b0;
+      count_contrib += stripe_contrib;
+      count_overflow += stripe_overflow;
+      wait_busy_low(200, value);
+      repeat (20)
+        @(posedge hclk);
+      reg_expect(REG_IRQ_STATUS, 32'h0, '1, " after a stripe that outlived three hrst_n pulses");
+      reg_expect(REG_STATUS, 32'h0, '1, " after a stripe that outlived three hrst_n pulses");
+      check_counters("after the stripe that outlived three hrst_n pulses");
     endtask
 
     // a stripe whose fate depends on where a reset met its handshake: all of it or none
