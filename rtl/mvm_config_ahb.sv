@@ -328,10 +328,11 @@ module mvm_config_ahb
     end
   end
 
-  // handshake signals from vclk
+  // handshake signals from vclk, kept through hrst_n, so that a stripe or a
+  // snapshot still open on vclk is seen from the first cycle after the reset
   mvm_sync #(.WIDTH(4), .GROUP(1)) u_sync (
     .clk          (clk),
-    .reset        (reset),
+    .reset        (1'b0),
     .scan_en      (scan_en),
     .shift_enable (shift_enable),
     .async_in     ({vclk_snap_ack, vclk_aborted, vclk_done, vclk_running}),

@@ -21,6 +21,7 @@ module mvm_config_vclk
   input  logic [2:0]                        count_dropped,
   input  logic                              record_sent,
   input  logic                              stripe_done,
+  input  logic                              src_taking,
   output logic                              running,
   output logic                              done,
   output logic                              aborted,
@@ -56,6 +57,7 @@ module mvm_config_vclk
   logic        armed;
   logic [2:0]  confirm;
   logic        started;
+  logic        last_left;
   logic        take;
   logic        snap_take;
   logic [2:0]  added;
@@ -93,6 +95,7 @@ module mvm_config_vclk
       armed <= 1'b0;
       confirm <= '0;
       started <= 1'b0;
+      last_left <= 1'b0;
       running <= 1'b0;
       done <= 1'b0;
       aborted <= 1'b0;
@@ -133,8 +136,15 @@ module mvm_config_vclk
         end
       end
 
+      // a stripe ends once its last record has left and its last beat has been
+      // taken, in either order; src_taking still shows the previous stripe for
+      // two cycles after stripe_start, long before any record of this one leaves
+      if (started & stripe_done) begin
+        last_left <= 1'b1;
+      end
+
       // aborted rises a cycle ahead of done, so hclk never sees done without it
-      if (running & ~done & (aborted | (started & stripe_done))) begin
+      if (running & ~done & (aborted | (started & (last_left | stripe_done) & ~src_taking))) begin
         done <= 1'b1;
       end
 
@@ -143,6 +153,7 @@ module mvm_config_vclk
         running <= 1'b0;
         aborted <= 1'b0;
         started <= 1'b0;
+        last_left <= 1'b0;
         armed <= 1'b1;
       end
 

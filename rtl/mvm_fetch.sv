@@ -9,6 +9,7 @@ module mvm_fetch
   input  logic [3:0]            shift_enable,
   input  logic                  src_valid,
   output logic                  src_ready,
+  output logic                  src_taking,
   input  logic [127:0]          src_data,
   input  logic                  stripe_start,
   input  logic [9:0]            cfg_stripe_x0,
@@ -114,7 +115,8 @@ module mvm_fetch
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
-    .rows_stored   (rows_stored)
+    .rows_stored   (rows_stored),
+    .taking        (src_taking)
   );
 
   // walker

@@ -14,7 +14,8 @@ module mvm_fetch_intake (
   output logic [7:0]   write_enable,
   output logic [7:0]   write_address [2],
   output logic [123:0] write_data [2],
-  output logic [10:0]  rows_stored
+  output logic [10:0]  rows_stored,
+  output logic         taking
 );
 
   localparam int BUFFER_WORDS = 4;
@@ -56,6 +57,7 @@ module mvm_fetch_intake (
   // port
   logic accept;
   assign src_ready = ready & ~reset;
+  assign taking = running;
   assign accept = src_valid & ready & ~local_reset;
 
   // stream position

@@ -95,6 +95,7 @@ module rysyn_mvm
   logic                              record_valid;
   logic [RECORD_BITS-1:0]            record_data;
   logic                              stripe_done;
+  logic                              src_taking;
   logic                              record_sent;
 
   // clocks, resets and shift phases
@@ -144,6 +145,7 @@ module rysyn_mvm
     .shift_enable  (shift_enable),
     .src_valid     (src_valid),
     .src_ready     (src_ready),
+    .src_taking    (src_taking),
     .src_data      (src_data),
     .stripe_start  (stripe_start),
     .cfg_stripe_x0 (cfg_stripe_x0),
@@ -283,6 +285,7 @@ module rysyn_mvm
     .count_dropped  (count_dropped),
     .record_sent    (record_sent),
     .stripe_done    (stripe_done),
+    .src_taking     (src_taking),
     .stripe_start   (stripe_start),
     .cfg_stripe_x0  (cfg_stripe_x0),
     .cfg_src_words  (cfg_src_words),
