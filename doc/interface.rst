@@ -14,6 +14,8 @@ Ports
 
 The source stream enters on the west edge, the hint stream leaves on the east
 edge, and configuration, test, clock and reset ports sit on the south edge.
+``vclk`` and ``hclk`` are asynchronous. ``vclk`` runs at 125 to 891 MHz and
+``hclk`` at 250 to 400 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -326,12 +328,14 @@ Stripe operation
 Software writes the stripe and rendition registers while the block is idle,
 then sets ``CTRL.START``. The block checks the configuration. A configuration
 that fails a check is refused: no stripe runs, ``STATUS.CFG_ERROR`` and
-``IRQ_STATUS.REFUSED`` are set, and ``STATUS.BUSY`` falls. Otherwise the
+``IRQ_STATUS.REFUSED`` are set, and ``STATUS.BUSY`` falls, at the 20th rising
+edge of ``hclk`` after the edge that ends the data phase of the ``START``
+write. Otherwise the
 settings are handed to the ``vclk`` domain at the 21st rising edge of ``hclk``
 after the edge that ends the data phase of the ``START`` write (the hand-over
-edge), and the stripe runs. It ends when the record marked ``stripe_last`` has
-left on the hint stream, which sets ``IRQ_STATUS.DONE``. The next stripe can
-then be started.
+edge), and the stripe runs. It ends once its last source beat has been taken
+and the record marked ``stripe_last`` has left on the hint stream, which sets
+``IRQ_STATUS.DONE``. The next stripe can then be started.
 
 The checks, for each enabled rendition, with ``X0 = STRIPE_X0``:
 
@@ -359,7 +363,10 @@ Registers
 ---------
 
 Every register is 32 bits wide at a word address. Unused bits and addresses
-not listed read as zero. The reset values are those after ``hrst_n``.
+not listed read as zero. The reset values are those after ``hrst_n``. A read
+returns the register as it stands in the read's data phase, so it shows a
+write that completed just before it, event bits of ``STATUS`` and
+``IRQ_STATUS`` included.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +466,11 @@ abort has been seen on ``hclk``, and while the ``vclk`` domain still reports a
 stripe that runs or a completion not yet answered. It falls at the ``hclk``
 edge that sets ``DONE``, ``ABORT`` or ``REFUSED`` for that ``START``, so a
 read never shows ``BUSY`` low before the bit is set, nor high after it. A stripe that outlives ``hrst_n`` sets none of these bits (see
-Resets). ``CFG_ERROR`` tells whether the last ``START`` was refused.
-``ABORTED`` tells whether the last stripe was ended by ``vrst_n``.
+Resets). ``CFG_ERROR`` tells whether the last ``START`` was refused. It takes
+the result of each ``START``'s check at the 20th edge given in Stripe
+operation, and keeps its old value until then. ``ABORTED`` tells whether the
+last stripe was ended by ``vrst_n``. It changes only at the edge that sets
+``DONE`` or ``ABORT``, so a refused ``START`` leaves it as it was.
 ``SNAP_READY`` is low after ``hrst_n`` until a snapshot has been taken.
 
 Responses
@@ -533,14 +543,15 @@ left. They wrap, and only ``vrst_n`` clears them. The first two advance by up
 to four in a cycle, so they are never read directly. Writing ``CTRL.SNAP`` with
 no snapshot in progress clears ``SNAP_READY`` and asks ``vclk`` to copy all
 three counters at once. ``SNAP_READY`` rises when the copy is complete, and the
-``SNAP_`` registers then hold it until the next ``SNAP``. A ``SNAP`` while one
-is in progress is ignored.
+``SNAP_`` registers then hold it until the next ``SNAP``. A snapshot is in
+progress from the edge that ends the ``SNAP`` write's data phase until the edge
+that sets ``SNAP_READY``. A ``SNAP`` while one is in progress is ignored.
 
 Interrupt
 ^^^^^^^^^
 
-``ahb_irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
-``IRQ_ENABLE`` are both set. Writing one to a bit of ``IRQ_STATUS`` clears
+``ahb_irq`` is registered. It follows the OR of ``IRQ_STATUS`` AND
+``IRQ_ENABLE`` one ``hclk`` cycle later, on setting and on clearing. Writing one to a bit of ``IRQ_STATUS`` clears
 it. ``DONE`` is set when a stripe ends, ``ABORT`` when a stripe is ended by a
 reset of the ``vclk`` domain alone, and ``REFUSED`` when a ``START`` is
 refused.
@@ -600,14 +611,18 @@ valid/ready stream and AHB-Lite protocols require of a master in reset.
        released for two ``vclk`` cycles.
      - Configuration registers keep their values. A stripe in progress ends
        as aborted: ``STATUS.ABORTED`` and ``IRQ_STATUS.ABORT`` are set and
-       ``BUSY`` falls. A snapshot in progress completes with the cleared
-       counters.
+       ``BUSY`` falls. A stripe that has ended on ``vclk`` but whose ``DONE``
+       is not yet set when ``vrst_n`` falls may be reported with ``ABORT``
+       and ``ABORTED`` instead of ``DONE``, and exactly one of the two is
+       set. A snapshot in progress completes with the cleared counters, or
+       with those from before the reset where ``vclk`` had already copied
+       them.
    * - ``hrst_n`` alone
      - Registers return to their reset values and a pending interrupt is
        cleared. ``ahb_hreadyout`` is high while ``hrst_n`` is low.
      - A stripe in progress runs to its end on the settings that it took.
-       ``BUSY`` stays high until the ``vclk`` domain has finished it, and no
-       ``DONE`` is reported for it.
+       ``BUSY`` reads high from the first transfer after the reset until the
+       ``vclk`` domain has finished it, and no ``DONE`` is reported for it.
    * - Both
      - Both domains return to their reset state.
      -

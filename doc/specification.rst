@@ -301,7 +301,7 @@ sends bits 127:0, then bits 255:128 with ``hint_last``. ``hint_valid`` is that
 register's valid flag ANDed with the inverse of the hint port's own reset
 synchronizer (Clocks, resets and modes). When the record marked
 ``stripe_last`` completes, the queue tells the configuration unit that the
-stripe has ended.
+stripe's last record has left.
 
 Configuration
 ^^^^^^^^^^^^^
@@ -312,8 +312,11 @@ one multiplier, over a few ``hclk`` cycles while ``BUSY`` is high. A
 configuration that passes raises ``run_req``. The ``vclk`` side synchronizes
 it, captures every setting into its own registers in the cycle it sees the
 request and raises ``running``. It starts the fetch unit four cycles later if
-the request is still seen, and otherwise returns to idle. At the stripe's end
-it raises ``done``. The ``hclk`` side answers by lowering ``run_req``, and the
+the request is still seen, and otherwise returns to idle. The stripe ends once
+the fetch unit has taken its last source beat and the queue has reported its
+last record, in either order, and the ``vclk`` side then raises ``done``. A
+footprint whose block rows stop short of the last source rows leaves its last
+record before the last beats arrive, and the stripe still takes them all. The ``hclk`` side answers by lowering ``run_req``, and the
 ``vclk`` side then lowers ``done``. Every signal of this four-phase handshake
 crosses through ``mvm_sync``, and the settings cross as held data qualified by
 it, since ``hclk`` refuses writes to them while ``BUSY`` is high.
@@ -322,6 +325,9 @@ After its own reset the ``vclk`` side ignores a ``run_req`` that is already
 high, reporting it through ``done`` with ``aborted`` high instead, and takes a
 new stripe only after seeing ``run_req`` low. After its own reset the ``hclk``
 side accepts no ``START`` while ``running`` or ``done`` is still seen high.
+Its synchronizer of the ``vclk`` handshake is kept out of ``hrst_n``, so a
+stripe or snapshot still open on ``vclk`` is seen from the first cycle after
+the reset and ``BUSY`` never reads low in between.
 
 The snapshot uses a second four-phase handshake, ``snap_req`` and
 ``snap_ack``. The ``vclk`` side copies the three counters in the cycle it sees
@@ -377,6 +383,9 @@ Unit interfaces
    * - ``stripe_done``, ``record_sent``
      - queue, configuration
      - The stripe's last record has left; a record has left
+   * - ``src_taking``
+     - fetch, configuration
+     - The stripe still has source beats to take
    * - ``count_added``, ``count_dropped``
      - cluster, configuration
      - Contributions given a slot and dropped, registered a stage after
@@ -535,7 +544,8 @@ After the release the copies keep the data path in reset one edge longer than
 the configuration unit. That unit waits two more edges before it acts on a
 request, so no stripe starts before every unit has left its reset.
 The handshake signals that a domain sends to the other are cleared at the
-first edge and stay low at least until then, which the other domain's
+first edge (the ``hclk`` side's synchronizer of the ``vclk`` handshake keeps
+its state through ``hrst_n``, as Configuration gives) and stay low at least until then, which the other domain's
 two-flop synchronizer sees at either clock ratio when the reset lasts four
 cycles. The minimum is therefore four cycles of the reset's own clock, with
 the clock running. It holds the reset over the two edges of the clear with two
