@@ -16,7 +16,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl
 .PHONY: all libs synth floorplan pdn place cts groute route repair eco flow-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
   ci bench early check-reset check-reset-selftest check-clock-tree check-clock-tree-selftest \
   check-utilization check-utilization-selftest check-slvt check-slvt-selftest \
-  check-shift-ir check-shift-ir-selftest
+  check-shift-ir check-shift-ir-selftest bump-sources
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -425,6 +425,14 @@ check-shift-ir-selftest: $(BUILD)/4_place.odb | $(LIBS)
 	  && { echo "error: bumps at a 250 um pitch were accepted"; exit 1; } || true
 	grep -q "^FAIL shift ir drop: worst" $(BUILD)/selftest/shift_ir.log
 	@echo "check-shift-ir refused the sparse bumps"
+
+# feed points of sign-off's static IR drop: the M9 straps under the bump pads,
+# taken from the power grid stage; the file is committed, since sign-off's
+# configuration includes it
+bump-sources: $(BUILD)/3_pdn.odb
+	@mkdir -p $(LOGS)
+	$(STAGE_ENV) ODB=$(BUILD)/3_pdn.odb OUT=signoff/$(DESIGN).bumps.toml \
+	  $(OPENROAD) -log $(LOGS)/bump_sources.log scripts/bump_sources.tcl
 
 # the landing check: lock, design and bench, the flow through global
 # placement and scan stitching with their own checks, and the constraints on

@@ -1,4 +1,4 @@
-include = "signoff/rysyn_mvm.limits.toml"
+include = ["signoff/rysyn_mvm.limits.toml", "signoff/rysyn_mvm.bumps.toml"]
 design = "design.json"
 patience = 4
 
