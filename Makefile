@@ -16,7 +16,7 @@ SETTINGS := flow/settings.tcl flow/common.tcl
 .PHONY: all libs synth floorplan pdn place cts groute route repair eco flow-ci check-floorplan check-floorplan-selftest clean-flow FORCE \
   ci bench early check-reset check-reset-selftest check-clock-tree check-clock-tree-selftest \
   check-utilization check-utilization-selftest check-slvt check-slvt-selftest \
-  check-shift-ir check-shift-ir-selftest bump-sources
+  check-shift-ir check-shift-ir-selftest check-mux-select check-mux-select-selftest bump-sources
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -183,11 +183,12 @@ $(BUILD)/8_route.odb: $(BUILD)/8_route.md5 | $(LIBS)
 	$(STAGE_ENV) $(call timed,8_route)$(OPENROAD) -log $(LOGS)/8_route.log flow/route.tcl
 
 # repair on the extracted routed design: clock gates sized up or cloned for
-# clock slew at SS, hold buffers in shift at FF, then
+# clock slew at SS, scan_en's paths in shift at SS, hold buffers in shift at FF, then
 # slew and hold buffers in func at both corners, placed among the routed
 # cells, with every signal net then routed again in full; then setup and hold by
 # threshold swaps that keep the wires
-$(BUILD)/8_repair.md5: $(BUILD)/8_route.odb flow/extract.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_repair.tcl flow/eco_reroute.tcl \
+$(BUILD)/8_repair.md5: $(BUILD)/8_route.odb flow/extract.tcl flow/clock_balance.tcl flow/eco_clock.tcl flow/eco_scan_enable.tcl flow/eco_shift.tcl \
+  flow/eco_repair.tcl flow/eco_reroute.tcl \
   constraints/shift.sdc $(ROUTE_SETTINGS) FORCE
 	$(stamp)
 
@@ -195,6 +196,8 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.md5 | $(LIBS)
 	$(STAGE_ENV) EXTRACT_ODB=$(BUILD)/8_route.odb EXTRACT_SPEF=$(BUILD)/8_route.spef \
 	  $(call timed,8_extract)$(OPENROAD) -log $(LOGS)/8_extract.log flow/extract.tcl
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_clock)$(OPENROAD) -log $(LOGS)/8_repair_clock.log flow/eco_clock.tcl
+	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_scan_enable)$(OPENROAD) -log $(LOGS)/8_repair_scan_enable.log \
+	  flow/eco_scan_enable.tcl
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef $(call timed,8_repair_shift)$(OPENROAD) -log $(LOGS)/8_repair_shift.log flow/eco_shift.tcl
 	$(STAGE_ENV) ECO_SPEF=$(BUILD)/8_route.spef \
 	  $(call timed,8_repair)$(OPENROAD) -log $(LOGS)/8_repair.log flow/eco_repair.tcl
@@ -246,10 +249,11 @@ stream-selftest:
 	@echo "the stream refused a via without its LEF"
 
 # the project's own checks, as make targets, which run after sign-off
-OWN_CHECKS := check-reset check-clock-tree check-utilization check-slvt check-shift-ir scan-flush handoff-checks
+OWN_CHECKS := check-reset check-clock-tree check-utilization check-slvt check-shift-ir check-mux-select scan-flush handoff-checks
 FINAL_CHECK_FILES := RESET_NETLIST=$(BUILD)/9_final.v SCAN_NETLIST=$(BUILD)/9_final.v \
   CLOCK_ODB=$(BUILD)/9_final.odb CLOCK_SPEF=$(BUILD)/9_final.spef \
-  SHIFT_IR_ODB=$(BUILD)/9_final.odb SHIFT_IR_SPEF=$(BUILD)/9_final.spef
+  SHIFT_IR_ODB=$(BUILD)/9_final.odb SHIFT_IR_SPEF=$(BUILD)/9_final.spef \
+  MUX_ODB=$(BUILD)/9_final.odb MUX_SPEF=$(BUILD)/9_final.spef
 
 # make -n runs every recipe line that names $(MAKE) itself, which here would
 # start the whole sign-off run, so the checks are made through another name
@@ -426,6 +430,26 @@ check-shift-ir-selftest: $(BUILD)/4_place.odb | $(LIBS)
 	grep -q "^FAIL shift ir drop: worst" $(BUILD)/selftest/shift_ir.log
 	@echo "check-shift-ir refused the sparse bumps"
 
+# scan_en at the hclk clock mux select, which is no timing endpoint in
+# sign-off, at SS and then FF
+MUX_ODB ?= $(BUILD)/4_place.odb
+MUX_SPEF ?=
+check-mux-select: $(MUX_ODB) | $(LIBS) $(FF_LIBS)
+	@mkdir -p $(LOGS)
+	status=0; for corner in SS FF; do \
+	  $(STAGE_ENV) ODB=$(MUX_ODB) SPEF=$(MUX_SPEF) CORNER=$$corner \
+	    $(OPENROAD) -log $(LOGS)/check_mux_select_$$corner.log scripts/check_mux_select.tcl || status=1; \
+	done; exit $$status
+
+# a bound below the placed arrival must fail
+check-mux-select-selftest: $(BUILD)/4_place.odb | $(LIBS)
+	@mkdir -p $(BUILD)/selftest
+	$(STAGE_ENV) ODB=$(BUILD)/4_place.odb CORNER=SS BOUND_PS=300 \
+	  $(OPENROAD) -log $(BUILD)/selftest/mux_select.log scripts/check_mux_select.tcl \
+	  && { echo "error: a 300 ps bound on the mux select was met"; exit 1; } || true
+	grep -q "^FAIL mux select: scan_en reaches" $(BUILD)/selftest/mux_select.log
+	@echo "check-mux-select refused the 300 ps bound"
+
 # feed points of sign-off's static IR drop: the M9 straps under the bump pads,
 # taken from the power grid stage; the file is committed, since sign-off's
 # configuration includes it
@@ -445,7 +469,7 @@ bench:
 early: $(BUILD)/5_scan.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_scan.odb -j $(THREADS) --out build/signoff/early
 
-ci: bench flow-ci check-floorplan-selftest stream-selftest early
+ci: bench flow-ci check-floorplan-selftest stream-selftest check-mux-select-selftest early
 
 clean-flow:
 	rm -rf $(BUILD)

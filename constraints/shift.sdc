@@ -17,11 +17,11 @@ create_generated_clock -name shift_g3 -source [get_ports vclk] -master_clock vcl
 set_clock_uncertainty -setup 25 [get_clocks shift_g*]
 set_clock_uncertainty -hold 8 [get_clocks shift_g*]
 
-# shift holds scan_en high; the value is set at the scan flip-flops' enables and at the hclk clock mux select,
-# not at the port, because OpenSTA takes a clock gate's output as constant once its ENA is constant, whatever
-# the test enable, and would stop every shift clock; the macro gates still see ENA low through their own logic
-set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]
-# the hclk domain takes vclk through the clock mux in shift
+# scan_en takes no case value at the port, because OpenSTA takes a clock gate's output as constant once its ENA is
+# constant, whatever the test enable, and would stop every shift clock; its paths to the SE pins and the gates
+# are timed against the bound below instead
+# the hclk domain takes vclk through the clock mux in shift; the value is set at the select's inverter, which
+# keeps the hclk port out of the clock network, and the own mux select check times scan_en to both select pins
 set_case_analysis 1 [get_pins u_hclk_mux.u_select_inv/A]
 # shift holds scan_mode high
 set_case_analysis 1 [get_ports scan_mode]
@@ -60,8 +60,9 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_phase[*]}]
 
 # scan enable, set while vclk and hclk are held low
 # scan_en changes only while vclk and hclk are held low, so it has no cycle relation to either clock and, like
-# the resets, no input delay on a clock; its delay to the clock gate enables is bounded by the sign-off's 1 ns
-# limit on a path delay, within the 2.5 ns that the clocks stay low after the change
+# the resets, no input delay on a clock; its delay to every SE pin, gate enable and test enable and to the phase
+# ring, with the flip-flops' setup, is bounded by the sign-off's 1 ns limit on a path delay, within the 2.5 ns
+# that the clocks stay low after the change
 set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
 # scan_en has no hold relation to either clock, for the same reason
 set_false_path -hold -from [get_ports scan_en]

@@ -415,21 +415,22 @@ Clocks, resets and modes
    * - ``shift``
      - ``vclk`` 2.5 ns, ``shift_g0`` to ``shift_g3`` 10 ns
      - Scan load and unload
-     - 1 at the scan flip-flops' SE pins and the clock mux select,
-       ``scan_mode`` 1
+     - ``scan_mode`` 1, and 1 at the input of the clock mux select's
+       inverter; ``scan_en`` free, bounded from the port
    * - ``capture``
      - ``vclk`` 1.1223 ns, ``hclk`` 2.5 ns
      - At-speed capture
      - ``scan_en`` 0, ``scan_mode`` 1
 
-In ``shift`` the value of ``scan_en`` is applied at the scan flip-flops' SE
-pins and at the select of the ``hclk`` clock mux, not at the port. OpenSTA
-takes a clock gate's output as constant once its functional enable is
-constant, whatever its test enable, so ``scan_en`` set at the port would stop
-every shift clock and leave no shift-group path timed. The macro gates still
-see their enable low through their own logic. In ``shift`` the paths from the ``scan_en``
-port have a maximum delay of 1 ns, like a reset's, and no hold relation to
-either clock.
+In ``shift`` no case value is set on ``scan_en``. OpenSTA takes a clock
+gate's output as constant once its functional enable is constant, whatever its
+test enable, so ``scan_en`` set at the port would stop every shift clock and
+leave no shift-group path timed. The paths from the ``scan_en`` port instead
+have a maximum delay of 1 ns, like a reset's, with the setup of the flip-flop
+or gate at their end, and no hold relation to either clock. The value 1 at
+the input of the mux select's inverter makes the ``hclk`` domain take
+``vclk`` through the mux and keeps the ``hclk`` port out of the clock
+network.
 
 ``vclk`` is six times the 148.5 MHz pixel clock. Every flip-flop and every
 macro clock pin sits behind exactly one ``mvm_clock_gate``, so every branch of
@@ -635,14 +636,15 @@ enable and test enable, every SE pin, the phase ring and the mux select.
 The clocks are held low from 1 ns before a change of ``scan_en``, which
 covers the fall of the clock at the mux (about 0.4 ns after the port at SS),
 to 2.5 ns after it, one ``vclk`` period of shift. The shift constraints bound
-the paths from ``scan_en`` to the clock gate inputs to 1 ns, the sign-off's
-limit on a path delay, well inside that 2.5 ns, and give ``scan_en``, like the
-resets, no input delay on a clock. In run 5 the slowest of these paths took
-1.66 ns at SS, through a buffer tree that the flow had built for slew alone;
-the shift stage after the clock tree now repairs them for setup.
-The paths to the SE pins and to the mux select carry the case analysis of
-``shift`` and are timed in no mode. They share the ``scan_en`` buffer tree
-with the gate inputs, but their own delay is not measured.
+every path from ``scan_en``, to the clock gate inputs, the SE pins and the
+phase ring, to 1 ns with setup, the sign-off's limit on a path delay, well
+inside that 2.5 ns, and give ``scan_en``, like the resets, no input delay on a
+clock. The buffer tree that the placement and tree stages build for slew
+alone takes about 1.4 ns at SS to the farthest SE pins, so the shift stage
+after the clock tree and the repair stage after routing repair these paths
+for setup. The two select pins of the clock mux are no timing endpoint, so
+an own check holds the arrival of ``scan_en`` there to the same 1 ns at SS
+and FF on the final database.
 
 Floorplan
 ---------

@@ -1,4 +1,4 @@
-# hold in shift on the routed design after the clock step, at FF alone: with both corners in one
+# hold in shift on the routed design after the clock and scan enable steps, at FF alone: with both corners in one
 # session the shift groups' generated clocks take the slow corner's latency
 # at the fast one too (see the shift hold stage). Run 16's final database
 # missed shift hold at FF by 0.4 ps on one scan input in sign-off. The
@@ -12,7 +12,7 @@ if {![info exists ::env(ECO_SPEF)]} {
   error "eco shift: ECO_SPEF is not set"
 }
 set corner FF
-read_db $build/8_repair_clock.odb
+read_db $build/8_repair_scan_enable.odb
 read_libraries
 set ::clock_tree_built 1
 # the routed parasitics come before the constraints: the scan ports' delays

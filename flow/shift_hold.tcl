@@ -29,16 +29,20 @@ estimate_parasitics -placement
 # the next one's scan input; the functional session does not time these
 set summary [open $reports/shift_hold_$corner.txt w]
 
-# setup in shift: scan_en reaches every clock gate's test enable through the
-# tree that repair_design built for slew alone, which took 1.6 ns at SS
-# against the 1 ns bound; only these paths are close in shift, so the repair
-# buffers and sizes them, with a margin for routing; the default move
-# sequence stopped with a segmentation fault in this session
+# setup in shift: scan_en reaches every clock gate's enable and test enable
+# and every SE pin through the tree that repair_design built for slew alone,
+# which took 1.06 ns at SS against the 1 ns bound; only these paths are close
+# in shift, so the repair buffers, sizes and clones them, with a margin for
+# routing. The default move sequence stopped with a segmentation fault in this
+# session. One call stops when no move helps the worst path, here about 5 ps
+# short of the bound; a second call from there goes on to about +70 ps.
 if {$corner eq "SS"} {
   puts $summary [format "shift setup WNS %.1f ps before repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-  repair_timing -setup -sequence "buffer,sizeup" -skip_last_gasp -setup_margin $shift_setup_margin_ps -max_buffer_percent 1
-  estimate_parasitics -placement
-  puts $summary [format "shift setup WNS %.1f ps after setup repair" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  foreach call {1 2} {
+    repair_timing -setup -sequence "buffer,sizeup,clone" -skip_last_gasp -setup_margin $shift_setup_margin_ps -max_buffer_percent 1
+    estimate_parasitics -placement
+    puts $summary [format "shift setup WNS %.1f ps after setup repair call %d" [sta::time_sta_ui [sta::worst_slack_cmd max]] $call]
+  }
   report_checks -from [get_ports scan_en] -path_delay max -fields {fanout cap slew} -digits 1 > $reports/shift_scan_en_path.txt
 }
 
