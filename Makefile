@@ -117,10 +117,12 @@ check-scan-selftest: $(BUILD)/4_place.odb $(BUILD)/5_scan.odb
 	  && { echo "error: an open chain link was accepted"; exit 1; } || true
 	grep -q "FAIL chains" $(SCAN_SELFTEST)/broken.log
 	grep -q "FAIL membership" $(SCAN_SELFTEST)/broken.log
-	sed 's/ref_name =~ SDF\*/ref_name == SDFHx2_ASAP7_75t_R/' constraints/shift.sdc > $(SCAN_SELFTEST)/resized.sdc
-	$(STAGE_ENV) ODB=$(BUILD)/5_scan.odb SHIFT_SDC=$(SCAN_SELFTEST)/resized.sdc $(OPENROAD) -log $(SCAN_SELFTEST)/resized.log scripts/check_scan.tcl \
-	  && { echo "error: scan enables left out of shift were accepted"; exit 1; } || true
-	grep -q "FAIL shift enables" $(SCAN_SELFTEST)/resized.log
+	{ cat constraints/shift.sdc; echo '# scan enables held high'; \
+	  echo 'set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*" *] -filter "lib_pin_name == SE"]'; } \
+	  > $(SCAN_SELFTEST)/held.sdc
+	$(STAGE_ENV) ODB=$(BUILD)/5_scan.odb SHIFT_SDC=$(SCAN_SELFTEST)/held.sdc $(OPENROAD) -log $(SCAN_SELFTEST)/held.log scripts/check_scan.tcl \
+	  && { echo "error: scan enables left untimed in shift were accepted"; exit 1; } || true
+	grep -q "FAIL shift enables" $(SCAN_SELFTEST)/held.log
 	@echo "scan stage and chain check refused their bad inputs"
 
 # chain flush on a netlist of the stitched database, cells from Liberty

@@ -167,10 +167,12 @@ rows 19 and 20 from the first stitched design.
        clock gate's output as constant, since the gate's functional enable
        was then constant, so no shift-group path was timed.
      - serious
-     - The case analysis moved to the scan flip-flops' SE pins and the
-       ``hclk`` clock mux select, and the ``scan_en`` paths are bounded like
-       a reset's.
-     - Early sign-off run on the stitched database.
+     - ``scan_en`` takes no case value in ``shift``, only the ``hclk``
+       clock mux select does, and every ``scan_en`` path, to the SE pins,
+       the gate enables and the phase ring, is bounded like a reset's. The
+       mux select pins, which are no timing endpoint, have an own check.
+     - Early sign-off run on the stitched database; ``make
+       check-mux-select``.
    * - 20
      - The four shift groups held 4127 to 4553 flip-flops, so the chains of
        the stitched design at commit ccaecb9 were 10.5% apart against 5%.

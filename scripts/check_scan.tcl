@@ -168,22 +168,24 @@ if {[llength $values] == 16} {
   result "chain balance" 0 "[dict size $lengths] chains traced"
 }
 
-# the shift constraints must hold every scan enable high, whatever the
-# flip-flop's size or threshold flavour after repair
+# the shift constraints must time every scan enable from scan_en, whatever
+# the flip-flop's size or threshold flavour after repair; a pin with no
+# constrained path has no finite slack
 read_libraries
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
 read_constraints $shift_sdc
 set enables 0
-set loose {}
+set untimed {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "lib_pin_name == SE"] {
   if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   incr enables
-  if {[sta::pin_case_logic_value $pin] ne "1"} {
-    lappend loose [get_full_name $pin]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    lappend untimed [get_full_name $pin]
   }
 }
-result "shift enables" [expr {$enables > 0 && [llength $loose] == 0}] \
-  [expr {[llength $loose] ? "[llength $loose] of $enables scan enables not held high in [file tail $shift_sdc], first [first $loose]" : "$enables scan enables held high in [file tail $shift_sdc]"}]
+result "shift enables" [expr {$enables > 0 && [llength $untimed] == 0}] \
+  [expr {[llength $untimed] ? "[llength $untimed] of $enables scan enables not timed in [file tail $shift_sdc], first [first $untimed]" : "$enables scan enables timed from scan_en in [file tail $shift_sdc]"}]
 
 if {$failures} {
   puts "check_scan: $failures checks failed"
