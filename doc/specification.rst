@@ -858,7 +858,10 @@ flip-flops and the same flip-flops in every unit.
 RTL freeze
 ----------
 
-The RTL is frozen at commit c8a66d9, the RTL of run 10 and of the full runs
-after it. A later change to ``rtl/`` needs a reason
-from a report, a review or a failing test, named in its commit. Coverage runs
+The RTL was frozen at commit c8a66d9, the RTL of run 10 and of the full runs
+up to run 25. A later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit. The one change since, commit
+df74304, names the testbench's ``edges`` and ``hreset`` runs, which failed on
+c8a66d9; it synthesizes to 135,233 cells with 18,041 scan flip-flops, one
+more than before (``last_left`` of the configuration unit). Coverage runs
 in CI with the bench and the mutants.

@@ -686,3 +686,21 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - drc, lvs, routing pass; worst slew 301.9 ps
      - rebuilt 10 of 10 against run 24's views; own checks: clock tree and model window fail
+   * - 26
+     - 8701283 (RTL df74304)
+     - placement (global placement, repair and legalization), placement parasitics
+     - -206.4
+     - -4.968
+     - -6.5
+     - not recorded
+     - not run
+     - 167,626 instances
+   * - 26
+     - 8701283
+     - clock tree and repair (placement parasitics, built tree)
+     - 0.3
+     - 0.0
+     - 6.4
+     - n/a
+     - not run
+     - 158,844 instances; shift stage at SS: scan_en setup -1104.9 ps before, +48.7 and +100.6 ps after its two repair calls; shift hold +9.8 ps (SS) and +9.9 ps (FF)

@@ -10,58 +10,42 @@ is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 
 ![Signal routing of run 24 on M2 to M7 by layer, power grid left out, macros grey](runs/run24_signal_routing.png)
 
-Sign-off: **SIGNOFF PASS** in run 25, one `make signoff THREADS=12
-SIGNOFF_ARGS=--record` from a clean clone of commit 162e88f (RTL frozen at
-c8a66d9), on 2026-12-26: 29 checks passed, `rebuilt` 10 of 10 against the
-committed views, `slack` 63 of 63, `electrical` 19 of 19. This is release
-1.0: the flow and every stage input of commit 180e576, whose `views/` and
-`runs/signoff.csv` run 25 rebuilt and wrote equal. Two own checks fail by
-a few picoseconds, so `make signoff` ended with exit status 2 and the
-release is not run with `--release`:
+Status: **not signed off at this commit.** Release 1.0 (tag `v1.0`, commit
+c972916) is the last signed-off state: SIGNOFF PASS in run 25, a clean
+`make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit 162e88f on
+2026-12-26, with the two own-check misses listed under Open items. Main
+carries these changes after it:
 
-- the latest `vclk` register at SS lies at 357.1 ps against the 350 ps
-  insertion limit (mean 325.9 ps, skew 55.2 ps, port registers inside
-  their window);
-- with it, the timing models' `vclk` insertion window misses by 6.0 ps at
-  SS and at FF.
+- RTL (df74304, the first change since the freeze at c8a66d9): a stripe
+  ends once its last source beat has been taken and its last record has
+  left, in either order; the `hclk` side's synchronizer of the `vclk`
+  handshake keeps its state through `hrst_n`, so `BUSY` reads high from the
+  first transfer after that reset while a stripe runs. The testbench's
+  `edges` and `hreset` runs (22f9693) failed on c8a66d9 and pass on df74304,
+  with coverage and mutants (own `signoff --only` run).
+- Sign-off's functional IR drop is fed at the bumps (0c86e4d): 2244 feed
+  points on the M9 straps under the 20 um bump pads, from
+  `make bump-sources`, in place of the whole length of the M9 pin shapes.
+- `scan_en` is timed in `shift` to every SE pin as well as to the gate
+  enables and the phase ring, against the 1 ns bound with setup (8701283,
+  2b7fa58); the shift stage and a new step of the repair stage repair those
+  paths, and an own check (`check-mux-select`) holds the clock mux select
+  pins, which are no timing endpoint, to the same bound.
+- The interface document and the specification state the stripe's end, the
+  clock ranges, the registered interrupt and the other points of e0ad7b4.
 
-Every other own check passes on run 25's final files: reset, SLVT (9 of
-153,048 cells), utilization, shift IR (1.417%), scan flush and the other
-hand-off checks. Hold is met with less than the ECO stage's 10 ps margin:
-+3.99 ps in `func` at FF (Open items).
+Run 26, the clean `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
+commit 8701283, began at 22:28 UTC on 2026-12-26 and was in its global routing stage
+when this commit was made. Its figures so far are in
+[runs/run26_release.rst](runs/run26_release.rst). Until it ends, `views/`
+and `runs/signoff.csv` are release 1.0's (run 24's), so `rebuilt` fails
+against a build of this commit, and every figure of the table below is
+release 1.0's (RTL c8a66d9) unless its row names run 26.
 
-- Run 24, a clone of 162e88f that took run 23's checkpoints up to the
-  routing stage, built the views that are committed (180e576). Its own
-  verdict was SIGNOFF FAIL only because three pending rows named misses
-  that no longer occurred and `rebuilt` compared its views with run 22's;
-  every timing and electrical item passed.
-- Run 25 began at 01:10 UTC beside run 24. The kernel stopped its routing
-  stage at 02:42 for want of memory while run 24's sign-off ran beside it;
-  `make signoff` was started again at 03:08 in the same checkout and build,
-  once run 24 had ended, and resumed at the routing stage. At 03:08 its
-  checkout was moved on to 180e576, which adds run 24's views and figures
-  and changes no input of any stage. It ended at 05:45.
-- Run 25 repeated the earlier runs in every file compared: every checkpoint up to the
-  tree stage and both routing stages' guides equal run 23's, and the
-  repair stage's reports and guides, the ECO stage's report, the final DEF
-  and netlist equal run 24's; the SPEF and GDS differ only in their dates.
-- What mended run 23's misses: ac6a93d reads the routed parasitics before
-  the functional constraints in the ECO stage and the repair step (run
-  23's setup miss of 0.68 ps); 162e88f lets the ECO stage's slew swaps take
-  a driver on to SLVT (run 23's 7 pins over 320 ps had LVT drivers on long
-  nets whose routes moved to other layers in the repair stage's full
-  route). The record is [runs/run24_release.rst](runs/run24_release.rst).
-
-Pictures of the final database of runs 24 and 25 (equal DEF): the routing above,
-[units](runs/run24_units.png) (registers by unit) and
-[clock tree](runs/run24_clock_tree.png) (routed clock nets, trunks red,
-gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
-`scripts/unit_map.py` from its DEF.
-
-What is closed and what is open is listed under Open items. The figures of
-the table name their run and commit; runs 24 and 25 have an equal final
-DEF and equal sign-off figures (but the bench's time), and where
-they have no figure, the latest earlier run's stands.
+Pictures of release 1.0's final database: the routing above,
+[units](runs/run24_units.png) and [clock tree](runs/run24_clock_tree.png),
+drawn by `scripts/def_picture.py` and `scripts/unit_map.py` from its DEF.
+The release 1.0 record is [runs/run24_release.rst](runs/run24_release.rst).
 
 ## Targets and results
 
@@ -110,10 +94,11 @@ views only, so every timing figure that involves them is an estimate.
 | Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | no pin over; worst 301.9 ps at SS on `load_slew20646/A`, 17.74 fF at FF; clock pins: worst 49.8 ps at TT (run 23: 7 pins over 320 ps, worst 336.8 ps) | runs 24 and 25 sign-off, 162e88f |
 | RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` passes 7 of 7 items on the final netlist, with `equiv`, `structure` and `crossings` | run 25 sign-off, 162e88f |
 | DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (86,330 markers in 16 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | runs 24 and 25 sign-off, 162e88f |
-| Static IR drop, functional | 2.4% at the peak workload | VDD 0.86% (5.43 mV), VSS 0.89% (5.59 mV), ideal supplies on the 22 M9 pin shapes of each rail | runs 24 and 25 sign-off |
+| Static IR drop, functional | 2.4% at the peak workload, fed from the bumps | release 1.0: VDD 0.86% (5.43 mV), VSS 0.89% (5.59 mV), fed over the whole length of the 22 M9 pin shapes of each rail, not at the bumps; the bump feed is first measured by run 26's sign-off. A scratch estimate on a placed database (one power map, both feeds) read 5.4% more on VDD and 1.3% more on VSS with the bump feed | runs 24 and 25 sign-off; estimate: scratch session on a placed database of 68678a2 |
 | Power | (no limit) | 69.55 mW at the peak workload, the macros' part (44.8 mW) from their typical views (an estimate) | runs 24 and 25 sign-off |
 | Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | FAIL on one item: `vclk` at SS 357.1 ps at `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]` (mean 325.9 ps); skew 55.2 ps; at FF 234.2 and 41.1 ps; `hclk` 286.3 and 34.0 ps at SS, 175.7 and 18.2 ps at FF; the 707 port registers at 318.6 to 340.7 ps at SS (270 to 350 ps) and 206.4 to 220.4 ps at FF (174.1 to 225.7 ps), inside (run 23: 358.8 ps; run 22: 354.9 ps; run 20: 381.6 ps) | runs 24 and 25, 162e88f |
-| Shift: `scan_en` to the shift gates | 1 ns, the sign-off's limit on a path delay | -1057.5 ps before the shift stage's setup repair at SS, +1.4 ps after (own report, placement parasitics); in sign-off `shift` setup at SS is +16.0 ps, and `constrained` passes | run 22, 80e26cc |
+| Shift: `scan_en` to every SE pin, gate enable and test enable and the phase ring | 1 ns with setup, the sign-off's limit on a path delay, inside the specification's 2.5 ns window | run 26's shift stage, placement parasitics at SS: -1104.9 ps before its setup repair, +48.7 ps after the first call and +100.6 ps after the second (18,041 SE pins now included); release 1.0 timed the gates alone (sign-off `shift` setup at SS +5.0 ps) | run 26, 8701283 |
+| Shift: `scan_en` to the clock mux select pins, own check | 1 ns, as the other `scan_en` paths | 623.1 ps at SS on run 26's shift stage database (placement parasitics) | run 26, 8701283 |
 | Scan chains | 16, within 5%, four a group | 16 of 1124 to 1132 flip-flops (0.7% apart), the 559 `hclk` flip-flops last in their chains | run 13, d4cd511 |
 | SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 9 of 153,048 final cells (112,893 RVT, 40,146 LVT, 9 SLVT: the ECO stage's slew swaps) | runs 24 and 25 |
 | Utilization | 54% at the start | 54.0% on the placed database; 54.1% on the final database (netlist cells and macros); 48.9% of the free core, 58.1% of the core with macros | runs 24 and 25 |
@@ -121,12 +106,12 @@ views only, so every timing figure that involves them is an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts, 36,568 bits compared, 0 macro clock edges, 0 phase and protocol errors | runs 24 and 25 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | runs 24 and 25 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist (153,058 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (282.1 to 356.0 ps at SS, 182.1 to 234.6 ps at FF) lies 6.0 ps outside the neighbours' windows at both corners | runs 24 and 25 |
-| CI | under 180 minutes, aim 20 | 21 min 59 s, exit 0, on a clean clone of c972916 (release 1.0) with an empty home folder; 21 min 44 s at fb6a16f beside run 25's views | commits c972916 and fb6a16f |
+| CI | under 180 minutes, aim 20 | 38 min 48 s, exit 0, on a clean clone of 2b7fa58 with an empty home folder, beside run 26's tree and global routing stages at 12 threads (8701283 failed `check-scan` on its shift enables item, mended in 2b7fa58); release 1.0 (c972916) took 21 min 59 s on an idle machine | commits 2b7fa58 and c972916 |
 
 ## Sign-off
 
-`signoff run signoff/rysyn_mvm.toml --record` (signoff 1.6d, `-j 12`) in
-run 25's `make signoff`, on its final database, GDS, netlists and views,
+Release 1.0 was signed off by `signoff run signoff/rysyn_mvm.toml --record`
+(signoff 1.6d, `-j 12`) in run 25's `make signoff`, on its final database, GDS, netlists and views,
 from a clean clone of commit 162e88f moved to 180e576 (views and figures
 only) before sign-off, from about 05:18 to 05:45 UTC on 2026-12-26:
 
@@ -163,7 +148,7 @@ mutant caught; the size (135,285 cells, under the sign-off bar, the planned
 size corrected in the specification); the fixed outline under the locked die
 area; the constraints of the three modes (sdc 33 of 33 items); scan
 stitching into sixteen chains 0.7% apart, with the chain check, the flush
-simulation and the scan definition; RTL freeze at c8a66d9; RTL against the
+simulation and the scan definition; RTL freeze at c8a66d9, with one change since (df74304, for the failing `edges` and `hreset` runs); RTL against the
 final netlist; detailed routing of the repaired design; DRC, LVS and
 routing; setup and hold in every mode and corner (`slack`, every timing
 item, runs 24 and 25; run 23's setup miss closed by reading the parasitics before
@@ -183,6 +168,16 @@ access and global route of the final placement, and run 25 repeated runs
 23 and 24 to the final DEF.
 
 Open, each with its figure in `signoff/pending` where it has a row:
+
+- Sign-off of main: run 26 (commit 8701283) is the first `make signoff`
+  with the mended RTL, the bump feed of `ir` and `scan_en` timed to the SE
+  pins. Until it ends, main is not signed off, the views are release 1.0's
+  and `rebuilt` fails against a build of main.
+- Functional IR drop at the bumps: not yet measured by sign-off (scratch
+  estimate above); 2.4% is the bar.
+- `scan_en` to the SE pins after routing: the repair stage's new step
+  (`flow/eco_scan_enable.tcl`) has not yet run on a routed database other
+  than a placed stand-in, where it took -26.7 ps to +30.0 ps.
 
 - Clock insertion at SS: the latest `vclk` register,
   `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]`, lies at 357.1 ps
@@ -244,11 +239,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 the flow through global placement and scan stitching (`make flow-ci`, which
 fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
-the self-tests of the floorplan check, the scan stage and chain check, and the
-GDS stream; and `signoff run --early` on the stitched database. A clean clone
-of commit c972916 (release 1.0) ran `.ci/run` in 21 min 59 s, exit 0,
-with an empty home folder; a clean clone of fb6a16f took 21 min 44 s,
-exit 0, beside run 25's views and own checks. Later commits change documents only. Each
+the self-tests of the floorplan check, the scan stage and chain check, the
+mux select check and the GDS stream; and `signoff run --early` on the
+stitched database. A clean clone of commit 2b7fa58 ran `.ci/run` in 38 min
+48 s, exit 0, with an empty home folder, beside run 26's tree and global
+routing stages; release 1.0 (c972916) took 21 min 59 s on an idle machine.
+Later commits change documents only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
@@ -280,7 +276,9 @@ out and builds the trunks again on the gates as the step left them, and
 balances the gates' mean sink arrivals to the first round's latest gate,
 a fixed target. The `repair`
 stage runs `flow/extract.tcl`, `flow/eco_clock.tcl` (the same gate step at
-66 ps on the extracted wires), `flow/eco_shift.tcl` and
+66 ps on the extracted wires), `flow/eco_scan_enable.tcl` (the shift
+stage's `scan_en` setup repair at SS on the extracted wires, 30 ps margin),
+`flow/eco_shift.tcl` and
 `flow/eco_repair.tcl` on the routed database, then `flow/eco_reroute.tcl`
 routes every signal net again, and `flow/eco.tcl` swaps
 thresholds after it, for setup, hold and slew, keeping every wire (RVT to
@@ -293,8 +291,11 @@ with supplies, SPEF and the three SDCs and the scan definition, and reads
 each back with another tool; `make signoff` builds them before sign-off,
 whose rebuilt check compares them with `views/`. The own checks are
 `check-reset`, `check-clock-tree`, `check-utilization`, `check-slvt`,
-`check-shift-ir`, `scan-flush` and `handoff-checks`, each with a `-selftest`
-target that feeds it a bad input and must see it fail.
+`check-shift-ir`, `check-mux-select`, `scan-flush` and `handoff-checks`, each
+with a `-selftest` target that feeds it a bad input and must see it fail.
+`make bump-sources` writes `signoff/rysyn_mvm.bumps.toml`, the feed points
+of sign-off's `ir`, from the power grid stage; the file is committed, since
+sign-off's configuration includes it.
 
 The tools are the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), Yosys with `read_slang`, OpenROAD, OpenSTA,
