@@ -704,3 +704,30 @@ use global-route parasitics, and their overflow is the global router's.
      - n/a
      - not run
      - 158,844 instances; shift stage at SS: scan_en setup -1104.9 ps before, +48.7 and +100.6 ps after its two repair calls; shift hold +9.8 ps (SS) and +9.9 ps (FF)
+   * - 26
+     - 8701283
+     - global routing and repair (global-route parasitics)
+     - -47.9 routed; 10.7 repaired
+     - -2.069 routed; 0.0 repaired
+     - -5.2 routed; 5.7 repaired
+     - 0
+     - not run
+     - 161,327 instances; 1,237,397 um of global routes; 2837 s at 12 threads, beside CI
+   * - 26
+     - 8701283
+     - detailed routing (routing stage)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 violations
+     - 998,785 um, 1,495,719 vias; 5316 s at 12 threads, 48.9 GB peak with swap
+   * - 26
+     - 8701283
+     - repair stage on the extracted routed design, before its full route (setup at SS, hold at FF)
+     - -24.5
+     - -0.029
+     - -9.3
+     - 0
+     - 35 slew violations before
+     - scan_en in shift at SS +37.0 ps on the routed parasitics (no change needed against the 30 ps margin); shift hold at FF -11.5 ps before, +10.0 ps after (234 buffers); func: 340 instances changed or added, 161,654 instances

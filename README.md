@@ -35,8 +35,8 @@ carries these changes after it:
   clock ranges, the registered interrupt and the other points of e0ad7b4.
 
 Run 26, the clean `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
-commit 8701283, began at 22:28 UTC on 2026-12-26 and was in its global routing stage
-when this commit was made. Its figures so far are in
+commit 8701283, began at 22:28 UTC on 2026-12-26 and was in the full detailed route of
+its repair stage at 02:15 UTC on 2026-12-27, when this commit was made. Its figures so far are in
 [runs/run26_release.rst](runs/run26_release.rst). Until it ends, `views/`
 and `runs/signoff.csv` are release 1.0's (run 24's), so `rebuilt` fails
 against a build of this commit, and every figure of the table below is
@@ -97,7 +97,7 @@ views only, so every timing figure that involves them is an estimate.
 | Static IR drop, functional | 2.4% at the peak workload, fed from the bumps | release 1.0: VDD 0.86% (5.43 mV), VSS 0.89% (5.59 mV), fed over the whole length of the 22 M9 pin shapes of each rail, not at the bumps; the bump feed is first measured by run 26's sign-off. A scratch estimate on a placed database (one power map, both feeds) read 5.4% more on VDD and 1.3% more on VSS with the bump feed | runs 24 and 25 sign-off; estimate: scratch session on a placed database of 68678a2 |
 | Power | (no limit) | 69.55 mW at the peak workload, the macros' part (44.8 mW) from their typical views (an estimate) | runs 24 and 25 sign-off |
 | Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | FAIL on one item: `vclk` at SS 357.1 ps at `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]` (mean 325.9 ps); skew 55.2 ps; at FF 234.2 and 41.1 ps; `hclk` 286.3 and 34.0 ps at SS, 175.7 and 18.2 ps at FF; the 707 port registers at 318.6 to 340.7 ps at SS (270 to 350 ps) and 206.4 to 220.4 ps at FF (174.1 to 225.7 ps), inside (run 23: 358.8 ps; run 22: 354.9 ps; run 20: 381.6 ps) | runs 24 and 25, 162e88f |
-| Shift: `scan_en` to every SE pin, gate enable and test enable and the phase ring | 1 ns with setup, the sign-off's limit on a path delay, inside the specification's 2.5 ns window | run 26's shift stage, placement parasitics at SS: -1104.9 ps before its setup repair, +48.7 ps after the first call and +100.6 ps after the second (18,041 SE pins now included); release 1.0 timed the gates alone (sign-off `shift` setup at SS +5.0 ps) | run 26, 8701283 |
+| Shift: `scan_en` to every SE pin, gate enable and test enable and the phase ring | 1 ns with setup, the sign-off's limit on a path delay, inside the specification's 2.5 ns window | run 26's shift stage, placement parasitics at SS: -1104.9 ps before its setup repair, +48.7 ps after the first call and +100.6 ps after the second (18,041 SE pins now included); +37.0 ps at SS on the routing stage's extracted wires, at a clock gate's test enable, so the repair stage's step changed nothing; release 1.0 timed the gates alone (sign-off `shift` setup at SS +5.0 ps) | run 26, 8701283 |
 | Shift: `scan_en` to the clock mux select pins, own check | 1 ns, as the other `scan_en` paths | 623.1 ps at SS on run 26's shift stage database (placement parasitics) | run 26, 8701283 |
 | Scan chains | 16, within 5%, four a group | 16 of 1124 to 1132 flip-flops (0.7% apart), the 559 `hclk` flip-flops last in their chains | run 13, d4cd511 |
 | SLVT share | at most 25% of cells | 0 of 135,285 synthesized and 9 of 153,048 final cells (112,893 RVT, 40,146 LVT, 9 SLVT: the ECO stage's slew swaps) | runs 24 and 25 |
