@@ -62,3 +62,91 @@ The mux select keeps its case value, because without it the ``hclk`` port
 entered the clock network in ``shift`` (``constrained``: "1 inputs have no
 set_input_delay: hclk"). An own check times ``scan_en`` to both select pins
 at SS and FF.
+
+Stages
+------
+
+Run 26 is a clean clone of 8701283, ``make signoff THREADS=12
+SIGNOFF_ARGS=--record``, started at 22:28 UTC on 2026-12-26 with the
+``build`` link on an empty folder. CI of 8701283 and then of 2b7fa58 ran
+beside it until 00:08 (8 threads), during its placement, tree and global
+routing stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 10 48
+
+   * - Stage
+     - Wall time at 12 threads (s)
+     - Peak memory (GB)
+     - Result
+   * - synthesis, floorplan, grid
+     - 314.5, 14.1, 17.5
+     - 1.2, 0.8, 1.0
+     - 135,233 cells
+   * - placement, scan stitching
+     - 716.3, 156.4
+     - 3.6, 2.6
+     - setup -206.4 ps, hold -6.5 ps (placement parasitics)
+   * - clock tree and repair
+     - 1388.1
+     - 5.3
+     - setup +0.3 ps, hold +6.4 ps, 158,844 instances
+   * - shift stage, SS and FF
+     - 407.3, 309.3
+     - 4.1, 4.1
+     - ``scan_en`` setup -1104.9 ps before, +48.7 and +100.6 ps after the two
+       repair calls (521 resized, 230 buffers, 8 clones in the first; 176
+       resized, 9 buffers in the second); shift hold +9.8 ps (SS), +9.9 ps
+       (FF)
+   * - global routing and repair
+     - 2836.5
+     - 6.8
+     - setup -47.9 ps and hold -5.2 ps routed, +10.7 and +5.7 ps repaired,
+       no overflow, 161,327 instances
+   * - detailed routing
+     - 5315.6
+     - 48.9
+     - 0 violations, 998,785 um, 1,495,719 vias
+   * - extraction
+     - 96.7
+     - 0.7
+     -
+   * - repair: clock gates (SS)
+     - 118.3
+     - 3.7
+     - 1 gate over 66 ps (67.9 ps), sized up
+   * - repair: ``scan_en`` in shift (SS)
+     - 233.4
+     - 4.3
+     - +37.0 ps on the extracted wires, over the 30 ps margin, no change
+   * - repair: shift hold (FF)
+     - 235.8
+     - 4.4
+     - -11.5 ps on 2 endpoints before; 234 buffers; +10.0 ps after
+   * - repair: func
+     - 604.5
+     - 9.0
+     - setup -24.5 ps (2 endpoints), hold -9.3 ps (6), 35 slew violations
+       before; 340 instances changed or added, 161,654 instances
+   * - repair: full detailed route
+     - 4600.2
+     - 49.0
+     - 0 violations, 999,244 um, 1,498,164 vias
+   * - ECO (threshold swaps)
+     - 532.4
+     - 5.8
+     - extracted: setup -0.3 ps at SS, hold +3.9 ps at FF, 11 pins over 320
+       ps; 3 setup, 14 hold and 11 slew swaps; setup +11.5 ps, hold +4.2 ps,
+       3 pins over 320 ps after (worst ``wire20668/A`` 332.1 ps, its driver
+       already SLVT), 8 SLVT cells
+   * - final, GDS
+     - 782.6, 30.1
+     - 5.7, 0.9
+     - SS: setup +11.5 ps, hold +28.9 ps; ``wire20668/A`` 332.1 ps
+
+The routing stage took 5316 s against run 23's 2914 s at the same thread
+count and the same peak of 48.9 GB, and spent it in the detailed router's
+first iterations (21.6 and 26.8 minutes for iterations 0 and 1). The
+machine has 47 GB, so the router ran partly from swap; nothing else ran
+beside it.

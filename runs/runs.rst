@@ -731,3 +731,30 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - 35 slew violations before
      - scan_en in shift at SS +37.0 ps on the routed parasitics (no change needed against the 30 ps margin); shift hold at FF -11.5 ps before, +10.0 ps after (234 buffers); func: 340 instances changed or added, 161,654 instances
+   * - 26
+     - 8701283
+     - repair stage's full route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 violations
+     - 999,244 um, 1,498,164 vias; 4600 s at 12 threads, 49.0 GB peak with swap
+   * - 26
+     - 8701283
+     - ECO stage, extracted, after 3 setup, 14 hold and 11 slew swaps (setup at SS, hold at FF)
+     - 11.5
+     - 0.0
+     - 4.2
+     - 0
+     - 3 pins over 320 ps at SS after the swaps, worst 332.1 ps, drivers already SLVT (11 over 320 ps and 24 over 304 ps before)
+     - 8 SLVT cells; -0.3 ps setup and +3.9 ps hold before the swaps
+   * - 26
+     - 8701283
+     - final stage (filler, extraction; SS)
+     - 11.5
+     - 0.0
+     - 28.9 (SS)
+     - 0
+     - wire20668/A 332.1 ps against 320 ps
+     - 387,034 instances with filler
