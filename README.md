@@ -8,7 +8,7 @@ each with its covered area and its mean vector scaled to the output grid. It
 is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 64x256 queue macros, configured over AHB-Lite at 400 MHz.
 
-![Signal routing of run 24 on M2 to M7 by layer, power grid left out, macros grey](runs/run24_signal_routing.png)
+![Signal routing of run 26 on M2 to M7 by layer, power grid left out, macros grey](runs/run26_signal_routing.png)
 
 Status: **not signed off at this commit.** Release 1.0 (tag `v1.0`, commit
 c972916) is the last signed-off state: SIGNOFF PASS in run 25, a clean
@@ -35,17 +35,27 @@ carries these changes after it:
   clock ranges, the registered interrupt and the other points of e0ad7b4.
 
 Run 26, the clean `make signoff THREADS=12 SIGNOFF_ARGS=--record` of
-commit 8701283, began at 22:28 UTC on 2026-12-26 and was in the full detailed route of
-its repair stage at 02:15 UTC on 2026-12-27, when this commit was made. Its figures so far are in
-[runs/run26_release.rst](runs/run26_release.rst). Until it ends, `views/`
-and `runs/signoff.csv` are release 1.0's (run 24's), so `rebuilt` fails
-against a build of this commit, and every figure of the table below is
-release 1.0's (RTL c8a66d9) unless its row names run 26.
+commit 8701283, began at 22:28 UTC on 2026-12-26 and built every stage to
+the GDS and the hand-off views. Detailed routing ended with 0 violations in
+the routing stage and again after the repair stage's full route. Its ECO
+stage ended at setup +11.5 ps at SS and hold +4.2 ps at FF, with 3 pins
+over the 320 ps slew limit at SS (worst 332.1 ps) whose drivers it had
+already swapped to SLVT; they are listed in `signoff/pending`. Its views
+are committed in `views/` (8083ef2). Its make was stopped once its
+sign-off had begun, and started again on its checkout moved to that commit,
+which changes no input of any stage, so that `rebuilt` compares the views
+of this build; that sign-off began at 04:10 UTC on 2026-12-27 and
+was running when this commit was made. Until it ends, main is not signed
+off and `runs/signoff.csv` is release 1.0's. The figures of the table below
+are release 1.0's (RTL c8a66d9) unless the row names run 26. The record is
+[runs/run26_release.rst](runs/run26_release.rst).
 
-Pictures of release 1.0's final database: the routing above,
-[units](runs/run24_units.png) and [clock tree](runs/run24_clock_tree.png),
-drawn by `scripts/def_picture.py` and `scripts/unit_map.py` from its DEF.
-The release 1.0 record is [runs/run24_release.rst](runs/run24_release.rst).
+Pictures of run 26's final database: the routing above,
+[units](runs/run26_units.png) (registers by unit) and
+[clock tree](runs/run26_clock_tree.png) (routed clock nets, trunks red,
+gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
+`scripts/unit_map.py` from its DEF. The release 1.0 record is
+[runs/run24_release.rst](runs/run24_release.rst).
 
 ## Targets and results
 
@@ -171,13 +181,17 @@ Open, each with its figure in `signoff/pending` where it has a row:
 
 - Sign-off of main: run 26 (commit 8701283) is the first `make signoff`
   with the mended RTL, the bump feed of `ir` and `scan_en` timed to the SE
-  pins. Until it ends, main is not signed off, the views are release 1.0's
-  and `rebuilt` fails against a build of main.
+  pins. Its sign-off was running when this commit was made, so main is not
+  signed off. The views are run 26's.
+- Slew: 3 pins over 320 ps at SS after run 26's ECO stage, worst
+  `wire20668/A` 332.1 ps, whose drivers the stage had already swapped to
+  SLVT (`signoff/pending`). The ECO stage mends slew by threshold swaps
+  alone.
 - Functional IR drop at the bumps: not yet measured by sign-off (scratch
   estimate above); 2.4% is the bar.
-- `scan_en` to the SE pins after routing: the repair stage's new step
-  (`flow/eco_scan_enable.tcl`) has not yet run on a routed database other
-  than a placed stand-in, where it took -26.7 ps to +30.0 ps.
+- `scan_en` to the SE pins on the final routes: measured only by run 26's
+  sign-off, which had not ended (+37.0 ps at SS on the routing stage's
+  extracted wires).
 
 - Clock insertion at SS: the latest `vclk` register,
   `u_fetch.u_issue.queue_bank[3].slot[4].entry[49]`, lies at 357.1 ps
