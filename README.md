@@ -44,7 +44,7 @@ already swapped to SLVT; they are listed in `signoff/pending`. Its views
 are committed in `views/` (8083ef2). Its make was stopped once its
 sign-off had begun, and started again on its checkout moved to that commit,
 which changes no input of any stage, so that `rebuilt` compares the views
-of this build; that sign-off, from 04:10 UTC on 2026-12-27, was still running at 04:42 UTC, when this commit was made, so main is not signed off and `runs/signoff.csv` is release 1.0's. Of the checks that had ended, every one passed (among them `rebuilt` 10 of 10, `slack` 63 of 63 with `scan_en` timed to every SE pin in `shift`, `equiv`, `lvs`, `drc`, `gatesim`, `mutants`, `power`) but `electrical`, which was OPEN on its pending row (3 pins over 320 ps at SS); `ir` at the bumps, `routing`, `clocks` and the rest had not ended. The own clock tree check failed: `vclk` insertion 378.7 ps at SS (mean 347.1 ps) and 102 of the 707 port registers outside their window at SS, 569 at FF (release 1.0: 357.1 ps, port registers inside); reset, utilization and SLVT passed. The figures of the table below
+of this build; that sign-off, from 04:10 UTC on 2026-12-27, was still running at 04:42 UTC, when this commit was made, so main is not signed off and `runs/signoff.csv` is release 1.0's. Of the checks that had ended, every one passed (among them `rebuilt` 10 of 10, `slack` 63 of 63 with `scan_en` timed to every SE pin in `shift`, `equiv`, `lvs`, `drc`, `gatesim`, `mutants`, `power`, and `ir` 2 of 2 fed at the 1166 VDD and 1078 VSS points under the bump pads, against 2.4%) but `electrical`, which was OPEN on its pending row (3 pins over 320 ps at SS); `routing`, `clocks` and the rest had not ended. The own clock tree check failed: `vclk` insertion 378.7 ps at SS (mean 347.1 ps) and 102 of the 707 port registers outside their window at SS, 569 at FF (release 1.0: 357.1 ps, port registers inside); reset, utilization and SLVT passed. The figures of the table below
 are release 1.0's (RTL c8a66d9) unless the row names run 26. The record is
 [runs/run26_release.rst](runs/run26_release.rst).
 
