@@ -10,11 +10,14 @@ is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 
 ![Signal routing of run 26 on M2 to M7 by layer, power grid left out, macros grey](runs/run26_signal_routing.png)
 
-Status: **signed off.** Run 27's `make signoff` gave SIGNOFF PASS, 29 passed,
-on commit 731f2ba. This commit carries its views and its figures in
-`runs/signoff.csv`, and changes after 731f2ba only documents, run records
-and one comment in `flow/eco_slew_route.tcl`. The own-check misses are
-listed under Open items. Release 1.0 (tag `v1.0`, commit c972916, SIGNOFF
+Status: **not signed off.** The design is signed off when one `make
+signoff`, rebuilt from a clean checkout, gives SIGNOFF PASS and every own
+check passes. No such run exists for this commit: run 27's sign-off gave
+SIGNOFF PASS, 29 passed, on commit 731f2ba, but run 27 took run 26's
+checkpoints up to the repair stage and built only the stages from the ECO
+stage on, and on its final database the own clock tree check and the
+hand-off checks fail (the `vclk` insertion and the port registers' window,
+under Open items and in `signoff/pending`). Release 1.0 (tag `v1.0`, commit c972916, SIGNOFF
 PASS in run 25) is the last release. Main carries these changes after it:
 
 - RTL (df74304, the first change since the freeze at c8a66d9): a stripe
