@@ -122,8 +122,8 @@ views only, so every timing figure that involves them is an estimate.
 
 ## Sign-off
 
-Main was signed off by `signoff run signoff/rysyn_mvm.toml --record`
-(signoff 1.6d, `-j 12`) in run 27's `make signoff`, on its final database,
+`signoff run signoff/rysyn_mvm.toml --record` (signoff 1.6d, `-j 12`)
+ran in run 27's `make signoff`, on its final database,
 GDS, netlists and views, with the checkout at 731f2ba, from 08:46 to 09:34
 UTC on 2026-12-27:
 
