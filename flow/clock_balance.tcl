@@ -500,3 +500,122 @@ proc remove_trunk_buffers {net_name} {
   }
   return [llength $buffers]
 }
+
+# the buffers that the tree builder put on a trunk net's tree, by level from
+# the net down
+proc trunk_levels {net_name} {
+  set block [ord::get_db_block]
+  set root [$block findNet $net_name]
+  if {$root eq "NULL"} {
+    error "trunk net $net_name not found"
+  }
+  set levels {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set level {}
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+          lappend level $inst
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next $output
+          }
+        }
+      }
+    }
+    if {[llength $level]} {
+      lappend levels $level
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+# each trunk buffer at the centre of the box of its loads, the lowest level
+# first, so that a level moves to where the level below it ended. The tree
+# builder leaves a buffer where its H-tree branches, which can lie at one
+# end of its loads: in run 26's tree a level-4 buffer sat 55 um above the
+# three leaf buffers of the bottom edge's clock gates and gave them a 32 ps
+# wire, those gates came out 30 ps later than the mean, and since the
+# balancing raises every gate to the latest one, the whole vclk tree came out
+# 21 ps later than release 1.0's. Run 26's stitched database with the trunk
+# buffers centred gave a balancing target of 392.0 ps, against 410.0 ps.
+# The buffers are legalized with the rest after the balancing. Returns the
+# number of buffers moved and the longest move in um.
+proc centre_trunk_buffers {net_name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved 0
+  set longest 0.0
+  foreach level [lreverse [trunk_levels $net_name]] {
+    foreach inst $level {
+      set xs {}
+      set ys {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {![llength $xs]} continue
+      set box [$inst getBBox]
+      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [$box getDX] / 2}]
+      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [$box getDY] / 2}]
+      set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+      set longest [expr {max($longest, $distance)}]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  return [list $moved $longest]
+}
+
+# the buffers of a clock's trunk down to the given depth from the port (1:
+# the port buffers, 2: the trunk's root as well, and so on) to the SLVT cell
+# of their size. Every sink of the clock passes through one buffer of each
+# level, so the swap moves them all by about the same amount. The tree
+# builder is given LVT cells, and the port buffers a cell outside its list
+# (CTS-0105), so the swap comes once the trunks are built. The cells keep
+# their footprint. Returns the number of buffers swapped.
+proc trunk_to_slvt {port depth} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swapped 0
+  set visited {}
+  set nets [list [list [[$block findBTerm $port] getNet] 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net level
+    set nets [lrange $nets 1 end]
+    if {$level >= $depth} continue
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp "^(${port}_main|${port}_deep)\[0-9\]*\$|^clkbuf_" [$inst getName]]} continue
+      set master [$inst getMaster]
+      if {![regexp {^(BUF.+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavour]} {
+        error "trunk [$inst getName] is a [$master getName]"
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets [list $output [expr {$level + 1}]]
+      }
+      if {$flavour eq "SL"} continue
+      set new [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$new eq "NULL" || [$new getWidth] != [$master getWidth] || [$new getHeight] != [$master getHeight]} {
+        error "no SLVT cell of [$master getName]'s size"
+      }
+      if {![$inst swapMaster $new]} {
+        error "[$inst getName] did not take [$new getName]"
+      }
+      incr swapped
+    }
+  }
+  return $swapped
+}

@@ -177,6 +177,19 @@ puts $gate_slew "trunks rebuilt: $removed buffers taken out"
 build_vclk_trunks $trunk_nets
 build_hclk_trunk $hclk_trunk
 place_trunk_drivers $trunk_nets $clock_mux $hclk_trunk
+
+# vclk trunk buffers at the centres of their loads; the hclk trunk's five
+# buffers are left where the tree builder put them, since centring them
+# raised its balancing target from 318.7 to 324.8 ps on run 26's stitched
+# database. Then the vclk trunk's top levels in SLVT (settings).
+foreach net $trunk_nets {
+  lassign [centre_trunk_buffers $net] moved longest
+  puts $gate_slew [format "trunk %s: %d buffers centred on their loads, longest move %.1f um" $net $moved $longest]
+  puts [format "trunk %s: %d buffers centred on their loads, longest move %.1f um" $net $moved $longest]
+}
+set swapped [trunk_to_slvt vclk $trunk_slvt_depth]
+puts $gate_slew "vclk trunk: $swapped buffers of its top $trunk_slvt_depth levels to SLVT"
+puts "vclk trunk: $swapped buffers of its top $trunk_slvt_depth levels to SLVT"
 estimate_parasitics -placement
 lassign [repair_gate_slew $tree_gate_slew_target_ss $gate_sizes $gate_slew] over worst sized cloned
 puts $gate_slew [format "after the new trunks: %d gates over, worst %.1f ps; %d sized up, %d cloned" $over $worst $sized $cloned]
