@@ -9,17 +9,18 @@ and modes are those of the Rysyn-MVM interface document and the Rysyn-MVM
 specification, which this note does not repeat.
 
 The views in ``views/`` and every figure below come from the final database
-of run 27. It is the database of run 26, built with ``make signoff`` from a
+of run 28. It is the database of run 26, built with ``make signoff`` from a
 clean checkout of commit 8701283 (RTL frozen at df74304), with the flow's ECO
-stage run again at commit 0ea44a3. The ECO stage resized two data-path
-drivers for slew (``_198129_`` and ``_192559_``) and routed their nets again,
-which moved the clock figures by less than 1 ps. Figures of another run name
-it. The sign-off of run 27 gave SIGNOFF PASS and found the views in
-``views/`` equal to the ones its build wrote. The block's own checks of the
-latest clock insertion, the port registers' window and the models' insertion
-window still fail, by up to 29.4, 12.7 and 27.0 ps. Those open items of
-the README apply to these views. A later database gives new
-views by the same make target, and its figures replace the ones given here.
+stage run again at commit 0ea44a3 (run 27: two data-path drivers resized
+for slew and their nets routed again) and the ``vclk`` trunk's 181 buffers
+then given the SLVT cell of their size by ``flow/eco_trunk_slvt.tcl`` at
+commit 46b6c9e (run 28: no wire changed). Figures of another run name it.
+The sign-off of run 28 gave SIGNOFF PASS and
+found the views in ``views/`` equal to the ones its build wrote. The block's own clock tree check passes on this
+database; the models' insertion window misses its low end by 2.2 ps at SS
+and 2.4 ps at FF, an open item of the README that applies to these views. A
+later database gives new views by the same make target, and its figures
+replace the ones given here.
 
 Views
 -----
@@ -76,10 +77,11 @@ same file. The macros have no layout in the kit and stay empty cells in the
 GDS, judged by their LEF pins. The order of the flip-flops in the scan
 definition is traced on the database alone, and no other tool reads it back.
 
-The make of run 27 rebuilt the database from the ECO stage on and wrote the
-views (each model session 3.6 to 4.7 minutes at 12 threads). Its ``make
-signoff`` then ran ``handoff-checks`` at three threads beside sign-off, with
-these results:
+The make of run 28 built the final stage from the ECO's database and wrote
+the views (each model session 3.8 to 4.4 minutes at 4 threads, four side by
+side); ``make handoff-checks`` read them back before sign-off, and its
+``make signoff`` ran the checks again at three threads beside sign-off,
+with these results:
 
 .. list-table::
    :header-rows: 1
@@ -96,17 +98,17 @@ these results:
    * - Netlist
      - passes: 154,450 cells, each on ``VDD`` and ``VSS``
    * - SDC, ``func`` and ``capture``
-     - passes: setup +11.62 ps and hold +28.89 ps at SS, no violating
+     - passes: setup +15.49 ps and hold +29.81 ps at SS, no violating
        endpoint, equal in OpenSTA and in the writing session
    * - SDC, ``shift``
-     - passes: setup +57.53 ps and hold +19.01 ps at SS, no violating
+     - passes: setup +57.53 ps and hold +24.56 ps at SS, no violating
        endpoint, equal in both
    * - Scan definition
      - passes: 16 chains of 1124 to 1132 flip-flops, flushed and shifted
        with random patterns on the final netlist
    * - Timing models
      - budgets agree on every model (Timing models). The ``func`` models
-       fail the insertion window at SS and at FF.
+       fail the insertion window at its low end at SS and at FF.
 
 Placement and pins
 ------------------
@@ -166,21 +168,21 @@ its feed points, is:
      - VSS
      - Source and feed
    * - Functional peak workload
-     - 0.83% (5.26 mV)
-     - 0.91% (5.76 mV)
-     - sign-off ``ir``, runs 26 and 27; fed at 1166 VDD and 1078 VSS points, every
+     - 1.04% (6.54 mV)
+     - 1.10% (6.92 mV)
+     - sign-off ``ir``, run 28; fed at 1166 VDD and 1078 VSS points, every
        2 um along the M9 straps of each rail under the part of each 20 um bump
        pad inside the die (``make bump-sources``), as the specification's
        Power and bumps section gives
    * - Shift, worst group
-     - 2.61% (16.43 mV, group 1; the other groups 0.69% to 1.14%)
-     - 1.25% (7.86 mV, group 3; the others 0.73% to 0.78%)
-     - own check ``check-shift-ir``, runs 26 and 27; fed over the whole overlap of
+     - 2.61% (16.43 mV, group 1; the other groups 0.70% to 1.14%)
+     - 1.25% (7.88 mV, group 3; the others 0.74% to 0.78%)
+     - own check ``check-shift-ir``, run 28; fed over the whole overlap of
        each bump pad with the M9 straps of its rail (110 feed shapes a rail)
 
 Static drop is linear in current, so at 1.25 times functional peak the block
-takes 1.04% of VDD and 1.14% of VSS, and the chip's grid and bumps may drop
-at most 1.96% on VDD and 1.86% on VSS at that power, within the 3% limit of
+takes 1.30% of VDD and 1.37% of VSS, and the chip's grid and bumps may drop
+at most 1.70% on VDD and 1.63% on VSS at that power, within the 3% limit of
 the specification's Power and bumps section. In shift the chip's part is
 the limit less 2.61% on VDD and 1.25% on VSS. The shift figure on VDD comes
 from the east end of rows 182 and 183 (x 239.6 um, y 51.6 um), where the
@@ -195,7 +197,7 @@ Each clock enters at its pin and reaches every register through the block's
 own tree, so the chip drives the pin and closes its tree to the pin. The port
 budgets count from the mean clock arrival at the block's registers, and the
 neighbouring units close their trees to the same figure, as the
-specification's Timing section requires. The arrivals of run 27's tree are:
+specification's Timing section requires. The arrivals of run 28's tree are:
 
 .. list-table::
    :header-rows: 1
@@ -206,29 +208,26 @@ specification's Timing section requires. The arrivals of run 27's tree are:
      - FF
      - Window
    * - Mean over every register
-     - 347.4 ps
-     - 226.1 ps
+     - 306.1 ps
+     - 212.9 ps
      -
    * - The 707 port registers
-     - 336.2 to 362.7 ps
-     - 216.3 to 238.7 ps
-     - SS 270 to 350 ps, FF 175.8 to 227.9 ps
+     - 294.9 to 320.9 ps
+     - 203.3 to 225.5 ps
+     - SS 270 to 350 ps, FF 187.8 to 243.4 ps
    * - Latest register
-     - 379.4 ps
-     - 252.3 ps
+     - 344.2 ps
+     - 238.3 ps
      -
 
-The FF window is the SS window scaled by 0.651, the tree's own ratio of FF to
-SS mean arrival. On run 27's tree the port registers run past the top of
-their window at both corners, 106 of the 707 at SS (up to 12.7 ps over) and
-580 at FF (up to 10.8 ps over). This is an open item, and until it is closed
-the neighbours cannot rely on the block's port registers lying in the
-specification's window. The latest register,
-``u_fetch.u_issue.queue_bank[1].slot[1].entry[44]``, is not a port register.
-It lies 29.4 ps over the specification's insertion limit at SS, which the
-README lists as open. The skew is 52.6 ps at SS and 43.8 ps at FF. ``hclk``
-arrives at 241.0 ps mean at SS and 153.7 ps at FF (own check
-``check-clock-tree``, run 27). These arrivals include the
+The FF window is the SS window scaled by 0.696, the tree's own ratio of FF to
+SS mean arrival. On run 28's tree every port register lies inside its
+window at both corners, 24.9 ps above the low end and 29.1 ps under the
+high end at SS. The latest register,
+``u_fetch.u_issue.queue_bank[1].slot[1].entry[44]``, is not a port register
+and lies 5.8 ps under the specification's insertion limit at SS. The skew
+is 57.3 ps at SS and 42.5 ps at FF. ``hclk`` arrives at 241.0 ps mean at SS
+and 153.7 ps at FF (own check ``check-clock-tree``, run 28). These arrivals include the
 ten macro clock pins, whose timing views are typical only, so the FF figures
 are estimates.
 
@@ -243,20 +242,20 @@ SDC names, whose arrival the Liberty model check uses:
      - Reference register
      - Arrival, late and early
    * - ``vclk``, SS
-     - ``u_fetch.u_select.select_entry[40]``
-     - 342.6 and 326.0 ps
+     - ``u_resolve.slot_half[1].sy1[8]``
+     - 301.9 and 288.4 ps
    * - ``hclk``, SS
      - ``u_config.u_ahb.rend_scale[84]``
      - 246.1 and 227.1 ps
    * - ``vclk``, FF
-     - ``u_cluster.handoff_sxx[309]``
-     - 226.2 and 213.8 ps
+     - ``u_fetch.u_issue.queue_bank[3].slot[4].entry[52]``
+     - 213.3 and 202.2 ps
    * - ``hclk``, FF
      - ``u_config.u_ahb.rend_col_first[20]``
      - 157.1 and 146.5 ps
 
 These arrivals are without derates, as the models are. They come from the
-model sessions of run 27's database.
+model sessions of run 28's database.
 
 Timing models
 -------------
@@ -291,7 +290,7 @@ must then equal the flat slack of the session that wrote the model, without
 derates on either side, within 2 ps. The ``func`` model's ``vclk`` insertion,
 from its earliest to its latest register, must lie in the window of the
 Clocks section. At FF the check scales the SS window by the model's own ratio
-of FF to SS insertion (earliest plus latest), which is 0.6598 on this
+of FF to SS insertion (earliest plus latest), which is 0.6970 on this
 database.
 
 .. list-table::
@@ -306,31 +305,31 @@ database.
    * - ``func``, SS
      - 335
      - 0.00 ps
-     - 306.0 to 377.0 ps, outside 270 to 350 ps (fails)
-     - 58.1 ps
+     - 267.8 to 343.1 ps, outside 270 to 350 ps (fails)
+     - 54.9 ps
    * - ``func``, FF
      - 335
      - 0.00 ps
-     - 197.1 to 253.6 ps, outside 178.1 to 230.9 ps (fails)
-     - 35.2 ps
+     - 185.8 to 240.0 ps, outside 188.2 to 243.9 ps (fails)
+     - 34.0 ps
    * - ``shift``, SS
      - 5
      - 0.00 ps
-     - 224.4 to 362.8 ps, no window
-     - 33.4 ps
+     - 224.5 to 322.4 ps, no window
+     - 31.4 ps
    * - ``shift``, FF
      - 6
      - 0.00 ps
-     - 142.4 to 242.8 ps, no window
-     - 22.7 ps
+     - 142.4 to 230.2 ps, no window
+     - 23.3 ps
 
 Note that the output arcs agree by construction, since their tables are
 pinned to the flat arrivals, so for outputs the check shows only that the
 load and the two libraries are read as intended. The input arcs are the
 tool's own and agree within 0.005 ps. The model's ``vclk`` insertion runs
-from the earliest to the latest of all registers and macros. Its latest end
-misses the window by 27.0 ps at SS and 22.6 ps at FF, which is the open
-insertion item of the clock tree, so ``make handoff`` builds every view and
+from the earliest early arrival to the latest late arrival of all clocked
+pins. Its earliest end lies 2.2 ps under the window at SS and 2.4 ps at FF,
+while the latest end lies inside, so ``make handoff`` builds every view and
 fails in ``handoff-checks`` on ``model_func_SS`` and ``model_func_FF`` alone.
 
 In ``shift`` every scan flip-flop takes its group's clock, which is generated
@@ -365,7 +364,7 @@ the 4 ns port budget at SS and FF, with 5% derates. It also states the rules
 for ``scan_en``, the phase ring and ``scan_phase``. The flush testbench reads
 it and shifts every chain of the final netlist against it.
 
-On run 27's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
+On run 28's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
 The slacks in the definition come from the shift model sessions, which time
 the ports without the specification's port driver, clock pins included.
 Their worst figures are:
@@ -378,26 +377,26 @@ Their worst figures are:
      - Worst setup slack
      - Worst hold slack
    * - ``scan_in``, SS
-     - 5.712 ns
-     - 0.013 ns (``scan_in[6]``)
+     - 5.713 ns
+     - 0.016 ns (``scan_in[6]``)
    * - ``scan_in``, FF
-     - 5.833 ns
-     - 0.012 ns (``scan_in[0]``)
+     - 5.835 ns
+     - 0.015 ns (``scan_in[0]``)
    * - ``scan_out``, SS
      - 5.388 ns
-     - 0.079 ns
+     - 0.121 ns
    * - ``scan_out``, FF
-     - 5.646 ns
-     - 0.011 ns
+     - 5.648 ns
+     - 0.024 ns
 
 Every scan port meets hold at both corners, in the definition's terms (no
 driving cell, 5% derates) and in sign-off's (with the specification's port
-driver: ``shift`` hold +4.2 ps at FF, +18.5 ps at TT, run 27). Run 21's miss
+driver: ``shift`` hold +5.9 ps at FF, +18.7 ps at TT, run 28). Run 21's miss
 at ``scan_in[0]`` (-5.96 ps at FF in sign-off) is closed. The margin is a
 few picoseconds at FF, so the chip's side of the 4 ns budget must not take
 hold margin from the block on any scan port.
 
 Test power in shift, with random scan data at half toggle and each group's
-charge spread over the 2.5 ns before the next group's edge, is 25.6, 33.9,
-25.6 and 33.3 mW for groups 0 to 3 at SS (own check, run 27). The macros take
+charge spread over the 2.5 ns before the next group's edge, is 26.1, 34.5,
+26.1 and 33.8 mW for groups 0 to 3 at SS (own check, run 28). The macros take
 no clock in shift.

@@ -794,3 +794,30 @@ use global-route parasitics, and their overflow is the global router's.
      - n/a
      - drc 3 of 3
      - worst slew 302.2 ps at SS; ir 0.83% (VDD) and 0.91% (VSS) at the bump points; 70.55 mW
+   * - 28
+     - 46b6c9e (run 27's build, ``flow/eco_trunk_slvt.tcl`` outside the build)
+     - trunk ECO: the 181 ``vclk`` trunk buffers to SLVT, no wire changed
+     - 15.5
+     - 0.0
+     - 5.9 (FF)
+     - n/a
+     - no wire changed
+     - flow timing of the swap on run 27's final database; ``vclk`` latest register 379.4 to 344.2 ps at SS
+   * - 28
+     - 46b6c9e
+     - final stage (filler, extraction; SS)
+     - 15.5
+     - 0.0
+     - 29.8 (SS)
+     - n/a
+     - no pin over 320 ps
+     - 387,033 instances with filler; 632.2 s at 8 threads
+   * - 28
+     - a3506b7
+     - sign-off, final database (setup at SS, hold at FF): SIGNOFF PASS, 29 passed
+     - 15.5
+     - 0.0
+     - 5.9 (FF)
+     - n/a
+     - drc 3 of 3
+     - own clock tree check passes (344.2 ps, port registers inside); models' window 2.2 ps under its low end; ir 1.04% (VDD) and 1.10% (VSS); 71.99 mW

@@ -7,11 +7,11 @@ rysyn_mvm,core_area_um2,62315.2
 rysyn_mvm,die_area_um2,64499.6
 rysyn_mvm,excepted_endpoints,42955
 rysyn_mvm,exceptions,31
-rysyn_mvm,hold_slack_ns,0.004226
+rysyn_mvm,hold_slack_ns,0.005901
 rysyn_mvm,max_delays_ns,1
 rysyn_mvm,period_ns,1.1223
-rysyn_mvm,power_mw,70.5479
-rysyn_mvm,setup_slack_ns,0.011616
+rysyn_mvm,power_mw,71.9871
+rysyn_mvm,setup_slack_ns,0.015494
 rysyn_mvm,synth_cells,135223
 rysyn_mvm,timed_endpoints,136128
 rysyn_mvm,wire_length_um,999237

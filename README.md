@@ -12,12 +12,14 @@ is one flat block in ASAP7 at 891 MHz with eight 256x128 bank macros and two
 
 Status: **not signed off.** The design is signed off when one `make
 signoff`, rebuilt from a clean checkout, gives SIGNOFF PASS and every own
-check passes. No such run exists for this commit: run 27's sign-off gave
-SIGNOFF PASS, 29 passed, on commit 731f2ba, but run 27 took run 26's
-checkpoints up to the repair stage and built only the stages from the ECO
-stage on, and on its final database the own clock tree check and the
-hand-off checks fail (the `vclk` insertion and the port registers' window,
-under Open items and in `signoff/pending`). Release 1.0 (tag `v1.0`, commit c972916, SIGNOFF
+check passes. No such run exists for this commit. The views in `views/` are
+run 28's: run 27's routed layout with the `vclk` trunk's buffers taken to
+SLVT by an ECO, whose `make signoff` on commit a3506b7 gave SIGNOFF PASS, 29 passed, with the
+own clock tree check passing.
+Run 28 is no clean-checkout run, its hand-off checks fail on the `func`
+models' insertion window by 2.2 ps at SS and 2.4 ps at FF, and this commit's
+tree stage (f7b72b4) has not yet been used by a run to its end (see
+Open items). Release 1.0 (tag `v1.0`, commit c972916, SIGNOFF
 PASS in run 25) is the last release. Main carries these changes after it:
 
 - RTL (df74304, the first change since the freeze at c8a66d9): a stripe
@@ -39,21 +41,35 @@ PASS in run 25) is the last release. Main carries these changes after it:
   again with every other wire in place (0ea44a3).
 - The interface document and the specification state the stripe's end, the
   clock ranges, the registered interrupt and the other points of e0ad7b4.
+- The tree stage moves each `vclk` trunk buffer to the centre of its loads
+  and gives the trunk's top two levels, the port buffer and the root, the
+  SLVT cell of their size (f7b72b4). Run 26's tree had raised every clock
+  gate to a latest gate whose trunk buffer lay 55 um from its leaf buffers,
+  and put the whole `vclk` tree 21 ps later than release 1.0's; the record
+  of run 28 gives the cause and the tests.
+- `flow/eco_trunk_slvt.tcl`, outside the build and CI, gives the whole
+  `vclk` trunk of a routed database the SLVT cell of each buffer's size
+  without changing a wire. It ran at commit 46b6c9e on run 27's layout
+  (run 28), which this commit's tree stage does not need.
 
 Run 26, the clean `make signoff THREADS=12 SIGNOFF_ARGS=--record` of commit
-8701283, built every stage and its views. Its sign-off, on a checkout moved
-to 6b60ff0 (views and documents only), ended SIGNOFF OPEN, 28 passed, with
-`electrical` open on 3 pins over 320 ps at SS (worst `wire20668/A` 332.1
-ps) whose drivers the ECO stage had already swapped to SLVT. Run 27 took
+8701283, built every stage and its views; its sign-off ended SIGNOFF OPEN,
+28 passed, with `electrical` open on 3 pins over 320 ps at SS. Run 27 took
 run 26's build with every stage up to the repair stage unchanged and ran
-the new ECO stage at 0ea44a3. It resized the two drivers (INVx1 to INVx2,
-AO221x1 to AO221x2) and routed their 8 nets again with 0 violations, and
-its final stage read no pin over 320 ps. Its sign-off, on the checkout at 731f2ba with run 27's views committed and the stale slew row taken out of `signoff/pending`, ran from 08:46 to 09:34 UTC on 2026-12-27 and ended SIGNOFF PASS, 29 passed. The records
-are [runs/run26_release.rst](runs/run26_release.rst) and
-[runs/run27_eco_slew.rst](runs/run27_eco_slew.rst). The views in `views/`
-are run 27's.
+the ECO stage's new slew step at 0ea44a3 (2 drivers resized, 8 nets routed
+again); its sign-off on 731f2ba gave SIGNOFF PASS, 29 passed, and on its
+final database the latest `vclk` register lay at 379.4 ps at SS and 106 of
+the 707 port registers past their window. Run 28 took run 27's build, ran
+`flow/eco_trunk_slvt.tcl` on its ECO stage's database (181 buffers to
+SLVT, no wire changed) and built the final stage, the GDS and the views
+with the checkout at 46b6c9e. Its `make signoff`, with the views committed
+(a3506b7), gave SIGNOFF PASS, 29 passed. The records are
+[runs/run26_release.rst](runs/run26_release.rst),
+[runs/run27_eco_slew.rst](runs/run27_eco_slew.rst) and
+[runs/run28_trunk_eco.rst](runs/run28_trunk_eco.rst).
 
-Pictures of run 26's final database, which run 27 changes on 23 nets only:
+Pictures of run 26's final database, which run 27 changes on 23 nets and
+run 28 in the cells of 181 buffers only:
 the routing above, [units](runs/run26_units.png) (registers by unit) and
 [clock tree](runs/run26_clock_tree.png) (routed clock nets, trunks red,
 gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
@@ -61,7 +77,7 @@ gated trees blue, clock gates black), drawn by `scripts/def_picture.py` and
 
 ## Targets and results
 
-Runs 26 and 27 are described above. Run 25, release 1.0's clean run, and run 24, the seeded run that built
+Runs 26 to 28 are described above. Run 25, release 1.0's clean run, and run 24, the seeded run that built
 release 1.0's views (commit 162e88f, RTL c8a66d9), are both recorded in
 [runs/run24_release.rst](runs/run24_release.rst). Run 23, the first run of
 the flow that repeats from global routing (af941bf), is recorded in
@@ -88,11 +104,11 @@ views only, so every timing figure that involves them is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | runs 26 and 27 sign-off |
+| Throughput, ladder workload | at least 3352 contributions per 1000 cycles | 3851 | runs 26 to 28 sign-off |
 | Peak window | at least 3.8 contributions a cycle, a source beat in 90% of cycles | 3.984 a cycle, a source beat in 100% of 2007 cycles | bench, CI clone of d4cd511 (the workload run is unchanged since) |
-| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; 41 s of simulation in run 27's sign-off with the own checks beside it (a note: over 40 s), 47 s in run 26's sign-off with the own checks and a scratch routing session beside it (a note); 35.2 s in run 25's | runs 26 and 27 sign-off |
-| Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | runs 26 and 27 sign-off |
-| Mutants | every mutant caught, or a better test | 100% of mutants and of control mutants; mutants 2 of 2 items; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | runs 26 and 27 sign-off |
+| Bench | every run passes, at most twelve runs under 40 s | 12 runs, 16 of 16 items; 44 s of simulation in run 28's sign-off at `-j 6` with the own checks and a tree stage run beside it (a note: over 40 s), 41 s in run 27's and 47 s in run 26's (notes); 35.2 s in run 25's | runs 26 to 28 sign-off |
+| Coverage | 90% of lines and branches | 100% and 100%, one exclusion; coverage 4 of 4 items | runs 26 to 28 sign-off |
+| Mutants | every mutant caught, or a better test | 100% of mutants and of control mutants; mutants 2 of 2 items; the last survivor is caught by `scan_en` pulses inside single cycles, outside the interface's shift protocol (see below) | runs 26 to 28 sign-off |
 | Cell instances | sign-off bar 150,000 at synthesis (about 50,000 planned, corrected to about 136,000 in the specification) | 135,223 synthesized cells counted by sign-off, 18,051 registers, `LANES` 4; 154,440 cells in the final database | run 26, 8701283 (RTL df74304) |
 | Outline | die at most 65,000 um2; 54% starting utilization, 1.2:1 | core 273.456 x 227.880 um, die 277.776 x 232.200 um (64,500 um2); 54.0% at the start, 58.3% of the core with macros in the final database | run 26 |
 | Setup at SS, func, placed | WNS no worse than -56 ps (trial netlist bound) | -206.4 ps, hold -6.5 ps, met after the tree (runs 16 to 22: -159.4 ps on the synchronized reset's fanout buffers) | run 26 |
@@ -101,52 +117,50 @@ views only, so every timing figure that involves them is an estimate.
 | Setup and hold at SS, func, global routing and repair | met, no overflow | setup -47.9 ps and hold -5.2 ps routed; +10.7 and +5.7 ps repaired, no overflow, 161,327 instances | run 26 |
 | Detailed routing | no violation | routing stage: 0 violations, 998,785 um, 1,495,719 vias, 5316 s at 12 threads, 48.9 GB peak with swap | run 26 |
 | Repair stage on the routed database | clock pins within 66 ps at SS, `scan_en` in shift, shift and func hold with 10 ps margin | 1 clock gate sized up (67.9 ps); `scan_en` +37.0 ps on the extracted wires, no change; shift hold at FF -11.5 ps before, +10.0 ps after (234 buffers); func setup -24.5 ps, hold -9.3 ps, 35 slew violations before, 340 instances changed or added; then a full detailed route, 0 violations, 999,244 um, 1,498,164 vias, 4600 s | run 26 |
-| Setup, hold and slew after the ECO stage | met, 10 ps margin, no slew violation | swaps: setup -0.3 to +11.5 ps at SS, hold +3.9 to +4.2 ps at FF (the 10 ps hold margin not reached), 11 pins over 320 ps before, 3 after (run 26); slew step: 2 drivers resized, their nets' worst pins 332.1 to 191.4 ps and 324.2 to 189.7 ps, 8 nets routed again, 0 violations; final stage at SS: setup +11.6 ps, hold +28.9 ps, no pin over 320 ps | runs 26 and 27 |
-| Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +11.6 / +28.9 ps, TT +173.5 / +18.5 ps, FF +257.4 / +4.2 ps; `shift`: SS +57.5 / +19.0 ps, TT +283.8 / +18.5 ps, FF +419.7 / +4.2 ps; 136,128 timed endpoints (release 1.0: 118,521) | run 27 sign-off, 731f2ba |
-| Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | no pin over; worst 302.2 ps at SS on `_192401_/B2`, 18.41 fF at FF; clock pins: worst 54.1 ps at TT (run 26: 3 pins over 320 ps, worst 332.1 ps) | run 27 sign-off, 731f2ba |
-| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` passes 7 of 7 items on the final netlist, with `equiv`, `structure` and `crossings` (14 of 56,507 compare points rest on 20,000 random cycles) | run 27 sign-off, 731f2ba |
-| DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (86,798 markers in 16 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | run 27 sign-off, 731f2ba |
-| Static IR drop, functional | 2.4% at the peak workload, fed from the bumps | VDD 0.83% (5.26 mV), VSS 0.91% (5.76 mV), fed at 1166 VDD and 1078 VSS points on the M9 straps under the bump pads; 1.04% and 1.14% at 1.25 times that power | runs 26 and 27 sign-off (equal figures) |
-| Power | (no limit) | 70.55 mW at the peak workload, the macros' part (44.8 mW) from their typical views (an estimate) | runs 26 and 27 sign-off |
-| Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | FAIL on two items: `vclk` at SS 379.4 ps at `u_fetch.u_issue.queue_bank[1].slot[1].entry[44]` (mean 347.4 ps), and 106 of the 707 port registers outside 270 to 350 ps at SS (336.2 to 362.7 ps), 580 outside 175.8 to 227.9 ps at FF (216.3 to 238.7 ps); skew 52.6 ps; at FF 252.3 and 43.8 ps; `hclk` 251.0 and 18.1 ps at SS, 160.5 and 12.4 ps at FF (run 26: 378.7 ps, 102 and 569 port registers outside; release 1.0: 357.1 ps, port registers inside) | run 27 |
-| Shift: `scan_en` to every SE pin, gate enable and test enable and the phase ring | 1 ns with setup, the sign-off's limit on a path delay, inside the specification's 2.5 ns window | sign-off `slack` in `shift` on the final routes: setup +57.5 ps at SS, with 18,041 SE pins among the endpoints of the bound | run 27 sign-off, 731f2ba |
-| Shift: `scan_en` to the clock mux select pins, own check | 1 ns, as the other `scan_en` paths | 598.5 ps at SS and 376.8 ps at FF on the final routes (run 26: 376.9 ps at FF) | runs 26 and 27 |
+| Setup, hold and slew after the ECO stage | met, 10 ps margin, no slew violation | swaps: setup -0.3 to +11.5 ps at SS, hold +3.9 to +4.2 ps at FF (the 10 ps hold margin not reached), 11 pins over 320 ps before, 3 after (run 26); slew step: 2 drivers resized, their nets' worst pins 332.1 to 191.4 ps and 324.2 to 189.7 ps, 8 nets routed again, 0 violations; final stage at SS: setup +11.6 ps, hold +28.9 ps, no pin over 320 ps (run 27); after run 28's trunk ECO +15.5 ps and +29.8 ps | runs 26 to 28 |
+| Worst slack in sign-off, setup / hold | at least 0 in every mode and corner | `func` and `capture`: SS +15.5 / +29.8 ps, TT +176.5 / +18.7 ps, FF +260.5 / +5.9 ps; `shift`: SS +57.5 / +24.6 ps, TT +283.8 / +18.7 ps, FF +419.7 / +5.9 ps; 136,128 timed endpoints (run 27: SS +11.6 ps setup, FF +4.2 ps hold) | run 28 sign-off, a3506b7 |
+| Slew and capacitance | 320 ps, and 60 ps on clock pins at TT | no pin over; worst 302.2 ps at SS on `_192401_/B2`, 18.41 fF at FF; clock pins: worst 54.1 ps at TT | run 28 sign-off, a3506b7 |
+| RTL against the netlist | matched by proof, or by random cycles where the proof is incomplete | sign-off's `rtl` passes 7 of 7 items on the final netlist, with `equiv`, `structure` and `crossings` | run 28 sign-off, a3506b7 |
+| DRC, LVS, routing | no class beyond a stock block's | drc 3 of 3 items (86,798 markers in 16 rules that stock blocks break, not judged, on 135 of 672 windows); lvs 7 of 7 (metal traced to the cells' pins; the kit has no device deck); routing 6 of 6 | run 28 sign-off, a3506b7 |
+| Static IR drop, functional | 2.4% at the peak workload, fed from the bumps | VDD 1.04% (6.54 mV), VSS 1.10% (6.92 mV), fed at 1166 VDD and 1078 VSS points on the M9 straps under the bump pads, worst at `vclk` trunk buffers; 1.30% and 1.37% at 1.25 times that power (runs 26 and 27: 0.83% and 0.91%) | run 28 sign-off, a3506b7 |
+| Power | (no limit) | 71.99 mW at the peak workload (run 27: 70.55 mW), clock 10.29 mW, leakage 2.04 mW, the macros' part (44.8 mW) from their typical views (an estimate) | run 28 sign-off, a3506b7 |
+| Clock insertion and skew, own check on the final database | at most 350 ps, within 80 ps, at SS and FF; port registers in the neighbours' window | pass: `vclk` at SS 344.2 ps at `u_fetch.u_issue.queue_bank[1].slot[1].entry[44]` (mean 306.1 ps), skew 57.3 ps; the 707 port registers at 294.9 to 320.9 ps at SS (window 270 to 350 ps) and 203.3 to 225.5 ps at FF (window 187.8 to 243.4 ps); at FF 238.3 and 42.5 ps; `hclk` 251.0 and 18.1 ps at SS, 160.5 and 12.4 ps at FF (run 27: 379.4 ps, 106 and 580 port registers outside; release 1.0: 357.1 ps, port registers inside) | run 28 |
+| Shift: `scan_en` to every SE pin, gate enable and test enable and the phase ring | 1 ns with setup, the sign-off's limit on a path delay, inside the specification's 2.5 ns window | sign-off `slack` in `shift` on the final routes: setup +57.5 ps at SS, with 18,041 SE pins among the endpoints of the bound | run 28 sign-off, a3506b7 |
+| Shift: `scan_en` to the clock mux select pins, own check | 1 ns, as the other `scan_en` paths | 598.5 ps at SS and 376.8 ps at FF on the final routes | runs 26 to 28 |
 | Scan chains | 16, within 5%, four a group | 16 of 1124 to 1132 flip-flops (0.7% apart), the 559 `hclk` flip-flops last in their chains | run 26 (scan definition) |
-| SLVT share | at most 25% of cells | 0 of 135,223 synthesized and 8 of 154,440 final cells (113,981 RVT, 40,451 LVT, 8 SLVT, from the ECO stage's slew swaps) | runs 26 and 27 |
-| Utilization | 54% at the start | 54.0% on the placed database; 49.1% of the free core and 58.3% of the core with macros in the final database | runs 26 and 27 |
-| Static IR drop in shift, own check | at most 3% per rail | pass: 2.607% at worst (group 1, VDD, at the east end of rows 182 and 183); release 1.0: 1.417% | runs 26 and 27 (equal figures) |
-| Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts | runs 26 and 27 |
-| Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | runs 26 and 27 |
-| Hand-off views | read back by another tool | GDS, abstract, netlist (154,450 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (306.0 to 377.0 ps at SS, 197.1 to 253.6 ps at FF) lies outside the neighbours' windows (270 to 350 ps, 178.1 to 230.9 ps) | run 27 |
+| SLVT share | at most 25% of cells | 0 of 135,223 synthesized and 189 of 154,440 final cells (113,980 RVT, 40,271 LVT, 189 SLVT: 8 from the ECO stage's slew swaps, 181 `vclk` trunk buffers) | run 28 |
+| Utilization | 54% at the start | 54.0% on the placed database; 49.1% of the free core and 58.3% of the core with macros in the final database | runs 26 to 28 |
+| Static IR drop in shift, own check | at most 3% per rail | pass: 2.608% at worst (group 1, VDD, at the east end of rows 182 and 183); release 1.0: 1.417% | run 28 (runs 26 and 27: 2.607%) |
+| Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts | runs 26 to 28 |
+| Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | runs 26 to 28 |
+| Hand-off views | read back by another tool | GDS, abstract, netlist (154,450 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (267.8 to 343.1 ps at SS, 185.8 to 240.0 ps at FF) lies 2.2 and 2.4 ps under the low ends of the windows (270 to 350 ps, 188.2 to 243.9 ps); run 27: 27.0 and 22.6 ps over their high ends | run 28 |
 | CI | under 180 minutes, aim 20 | 40 min 16 s, exit 0, on a clean clone of be5d53b with an empty home folder on an otherwise idle machine (cc948eb: 39 min 28 s beside run 27); release 1.0 (c972916) took 21 min 59 s | commit be5d53b (later commits change this file only) |
 
 ## Sign-off
 
-`signoff run signoff/rysyn_mvm.toml --record` (signoff 1.6d, `-j 12`)
-ran in run 27's `make signoff`, on its final database,
-GDS, netlists and views, with the checkout at 731f2ba, from 08:46 to 09:34
-UTC on 2026-12-27:
+`signoff run signoff/rysyn_mvm.toml --record` (signoff 1.6d, `-j 6`) ran
+in run 28's `make signoff`, on its final database, GDS, netlists and views,
+with the checkout at a3506b7, from 13:38 to 14:35 UTC on 2026-12-27:
 
     SIGNOFF PASS rysyn_mvm: 29 passed; not applicable: frozen, antenna,
     levels, faults, record
 
 | Check | Result |
 |---|---|
-| lock, rebuilt, size, placement, structure, design, grid, bench, equiv, coverage, crossings, lvs, macros, mutants, electrical, parasitics, corners, slack, power, gatesim, rtl, drc, ir, exceptions, clocks, sdc, constrained, routing, goals | pass (29 checks); `rebuilt` 10 of 10 against run 27's views, `slack` 63 of 63, `electrical` 19 of 19, `ir` 2 of 2 fed at the bump points |
+| lock, rebuilt, size, placement, structure, design, grid, bench, equiv, coverage, crossings, lvs, macros, mutants, electrical, parasitics, corners, slack, power, gatesim, rtl, drc, ir, exceptions, clocks, sdc, constrained, routing, goals | pass (29 checks); `rebuilt` 10 of 10 against run 28's views, `slack` 63 of 63, `electrical` 19 of 19, `ir` 2 of 2 fed at the bump points |
 | frozen, antenna, levels, faults, record | not applicable (the kit has no antenna rules; no hardened block; no fault listed; `--record` wrote `runs/signoff.csv`) |
 
-The own checks ran beside sign-off on the same files. Reset, SLVT,
-utilization, shift IR, mux select and scan flush pass. The clock tree check
-fails on the latest `vclk` register at SS (379.4 ps against 350 ps) and on
-the port registers' window at SS and FF, and the hand-off checks fail on
-the `func` models' insertion window alone. Each open item is in
-`signoff/pending` with its figure.
+The own checks ran beside sign-off on the same files. Reset, clock tree,
+utilization, SLVT, shift IR, mux select and scan flush pass. The hand-off
+checks fail on the `func` models' insertion window alone (2.2 ps under its
+low end at SS, 2.4 ps at FF), so the make ended with an error after the
+verdict; the item is in `signoff/pending` with its figure. Run 28 is run
+27's build with an ECO outside the build, not a clean-checkout run, so
+this verdict does not sign off main (Status above).
 
-Run 27's first sign-off, from 08:24 UTC on the commit of its views
-(0414ddf), found no pin over the slew limit and failed `electrical` on the
-pending slew row alone ("nothing fails under the pending row ... remove
-the row"). It was stopped, the row was taken out (731f2ba), and sign-off
-ran again on the same build. Run 26's sign-off (6b60ff0) ended SIGNOFF
+Run 27's sign-off, on 731f2ba, gave SIGNOFF PASS, 29 passed, with the own
+clock tree check failing on the latest `vclk` register (379.4 ps at SS)
+and the port registers' window. Run 26's sign-off (6b60ff0) ended SIGNOFF
 OPEN, 28 passed, with `electrical` open on its 3 slew pins.
 
 Release 1.0 was signed off in run 25's `make signoff` (a clean clone of
@@ -164,45 +178,58 @@ stitching into sixteen chains 0.7% apart, with the chain check, the flush
 simulation and the scan definition; RTL freeze at c8a66d9, with one change
 since (df74304, for the failing `edges` and `hreset` runs); RTL against the
 final netlist; detailed routing of the repaired design; DRC, LVS and
-routing; setup and hold in every mode and corner (`slack` 63 of 63, run 27); clock slew and port skew (`clocks`, run 27); slew, capacitance and port buffers (`electrical` 19 of 19, run 27, after the ECO stage's slew step); SIGNOFF PASS of `make signoff` on the committed views (run 27); static IR drop at the bumps in `func` and in shift (own check),
-runs 26 and 27; `scan_en` timed to every SE pin and the
+routing; setup and hold in every mode and corner (`slack` 63 of 63, run 28); clock slew and port skew (`clocks`, run 28); slew, capacitance and port buffers (`electrical` 19 of 19, run 28); SIGNOFF PASS of `make signoff` on the committed views (run 28); static IR drop at the bumps in `func` and in shift (own check),
+run 28; the `vclk` insertion and the port registers' window at SS and FF (own check, run 28); `scan_en` timed to every SE pin and the
 mux select in `shift` on the final routes; utilization on the placed and
 the final database.
 
 Open, each with its figure in `signoff/pending` where it has a row:
 
-- Run 27 is no clean-checkout run. It took run 26's checkpoints up to the
-  repair stage, which the flow of this commit leaves unchanged, and ran the
-  new ECO stage on them. A clean `make signoff` of this commit has not been
-  run; it would repeat run 26's stages at the same thread count and then
-  run 27's ECO stage.
-- Clock insertion at SS: the latest `vclk` register,
-  `u_fetch.u_issue.queue_bank[1].slot[1].entry[44]`, lies at 379.4 ps
-  against 350 ps in run 27 (run 26: 378.7 ps; release 1.0, runs 24 and 25:
-  357.1 ps; run 20: 381.6 ps). Mean 347.4 ps and skew 52.6 ps pass, but 106
-  of the 707 port registers lie outside the 270 to 350 ps window at SS and
-  580 outside 175.8 to 227.9 ps at FF, which release 1.0 met. The hand-off
-  models' `vclk` insertion (306.0 to 377.0 ps at SS, 197.1 to 253.6 ps at FF) misses the window with it.
-  On run 26's placement (RTL df74304) the tree flow, unchanged since
-  release 1.0, gave a mean arrival 21 ps later than release 1.0's, and the
-  cause has not been read. Run 27's ECO routing step moved the wires of 12 clock nets
-  slightly near their pins, and the latest register came 0.7 ps later.
-  Earlier attempts: split gates and the tree builder's trunk settings (run
-  16), a trunk planned by hand (run 16), gate sizing at the tree stage (run
-  20), and run 21's fixed balancing target with trunks built again. What
-  limits the latest register is the trunk's delay from the clock pin on the
-  south edge through five buffer levels of an H-tree rooted at the die's
-  centre.
-- Hold margin: +4.2 ps in `func` and in `shift` at FF in the sign-off of runs 26 and 27,
-  against the ECO stage's 10 ps margin, which its swaps did not reach (the
-  stage read +4.2 ps); the ECO stage does not time `shift`.
-- Shift IR drop: 2.607% on VDD in group 1 against 3% (runs 26 and 27), up from
+- No clean-checkout run of this commit. Run 28 took run 27's build (run
+  26's checkpoints up to the repair stage, run 27's ECO stage) and changed
+  only the `vclk` trunk's cells with `flow/eco_trunk_slvt.tcl`, a script
+  outside the build. This commit's tree stage (f7b72b4) centres the trunk
+  buffers and takes the port buffer and the root to SLVT; it has been run
+  only as far as the balanced tree, on run 26's stitched database, where the
+  balancing target fell from 410.0 to 370.1 ps. Its expected final figures
+  (a mean `vclk` arrival of about 307 ps and a latest register of about 338
+  ps at SS) are aims from earlier runs' offsets, not results. A clean `make
+  signoff THREADS=10 SIGNOFF_ARGS=--record` of that commit (run 29) was
+  started from an empty build; its tree stage repeated the test's
+  balancing (target 370.1 ps, 1129 delay buffers), and on its tree
+  database, with placement parasitics and the M5 clock wire, the `vclk`
+  registers' mean and latest arrival at SS are 335.4 and 357.9 ps, against
+  371.7 and 393.7 ps on run 26's. Its routing, views and sign-off had not
+  ended when this commit was made.
+- The `func` models' `vclk` insertion window (own hand-off check): run 28's
+  models put the earliest clocked pin's early arrival at 267.8 ps at SS and
+  185.8 ps at FF, 2.2 and 2.4 ps under the windows' low ends (270 and
+  188.2 ps), while their latest ends (343.1 and 240.0 ps) lie inside (run
+  27: 27.0 and 22.6 ps over the high ends; release 1.0: 6.0 ps over at SS).
+  The model's range runs from the earliest early arrival of any clocked pin
+  to the latest late one, 75.3 ps on run 28's tree, against a window of 80
+  ps, so a tree that meets the window must keep that range inside it at
+  both ends; the trunk swap moved its ends down by 38.2 and 33.9 ps. The own
+  clock tree check on the same database passes: the latest `vclk` register
+  at 344.2 ps at SS, the port registers at 294.9 to 320.9 ps at SS and 203.3
+  to 225.5 ps at FF, inside their windows.
+- The balancing's step: a BUFx2 delay buffer ahead of a large clock gate
+  delays 33 to 37 ps at SS against the 22 ps step that the balancing
+  assumes, so such a gate can end over the target; run 27's latest register
+  lay behind four delay buffers of a gate whose trunk arrival was early.
+  The settings' comment that the step never overshoots is wrong for those
+  gates; not changed.
+- Hold margin: +5.9 ps in `func` and in `shift` at FF in run 28's sign-off
+  (+4.2 ps in runs 26 and 27), against the ECO stage's 10 ps margin, which
+  its swaps did not reach; the ECO stage does not time `shift`.
+- Shift IR drop: 2.608% on VDD in group 1 against 3% (run 28; 2.607% in runs 26 and 27), up from
   1.417% in release 1.0. The worst node lies at the east end of rows 182
   and 183 (x 239.6 um, y 51.6 um), where the drop rises from about 1 mV at
   x 220 um to 16.4 mV at the rows' end. The cause in the grid or in the
   placement there has not been read.
-- Bench time: 41 s in run 27's sign-off with the own checks beside it and
-  47 s in run 26's (a note: over 40 s), 35.2 s in run 25's. It
+- Bench time: 44 s in run 28's sign-off at `-j 6` with the own checks and
+  a tree stage run beside it, 41 s in run 27's and 47 s in run 26's (a
+  note: over 40 s), 35.2 s in run 25's. It
   depends on the machine's load, so the row stays in `signoff/pending`.
 - The ECO stage's routing step runs the detailed router on the whole
   database for a few nets. Its first pass visits every region of the die,
@@ -279,9 +306,11 @@ constraints, so that the scan ports' reference register is the one that
 sign-off chooses. The `cts` stage sizes up or clones each clock
 gate whose direct loads see more than 56 ps of slew at SS on placement
 parasitics, once the trunks drive the gates, then takes the trunks' buffers
-out and builds the trunks again on the gates as the step left them, and
-balances the gates' mean sink arrivals to the first round's latest gate,
-a fixed target. The `repair`
+out and builds the trunks again on the gates as the step left them, moves
+each `vclk` trunk buffer to the centre of its loads, gives the port buffer
+and the trunk's root the SLVT cell of their size, and balances the gates'
+mean sink arrivals to the first round's latest gate, a fixed target. The
+`repair`
 stage runs `flow/extract.tcl`, `flow/eco_clock.tcl` (the same gate step at
 66 ps on the extracted wires), `flow/eco_scan_enable.tcl` (the shift
 stage's `scan_en` setup repair at SS on the extracted wires, 30 ps margin),
@@ -305,6 +334,10 @@ whose rebuilt check compares them with `views/`. The own checks are
 `check-reset`, `check-clock-tree`, `check-utilization`, `check-slvt`,
 `check-shift-ir`, `check-mux-select`, `scan-flush` and `handoff-checks`, each
 with a `-selftest` target that feeds it a bad input and must see it fail.
+`flow/eco_trunk_slvt.tcl` is an ECO outside the build and CI: run by hand
+on a routed database (`ECO_IN`, `ECO_OUT`), it gives every buffer of the
+`vclk` trunk the SLVT cell of its size and keeps every wire; run 28 used it
+at commit 46b6c9e on run 27's `8_eco.odb`.
 `make bump-sources` writes `signoff/rysyn_mvm.bumps.toml`, the feed points
 of sign-off's `ir`, from the power grid stage; the file is committed, since
 sign-off's configuration includes it.
