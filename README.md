@@ -134,7 +134,7 @@ views only, so every timing figure that involves them is an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts | runs 26 to 28 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | runs 26 to 28 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist (154,450 cells), SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (267.8 to 343.1 ps at SS, 185.8 to 240.0 ps at FF) lies 2.2 and 2.4 ps under the low ends of the windows (270 to 350 ps, 188.2 to 243.9 ps); run 27: 27.0 and 22.6 ps over their high ends | run 28 |
-| CI | under 180 minutes, aim 20 | 40 min 16 s, exit 0, on a clean clone of be5d53b with an empty home folder on an otherwise idle machine (cc948eb: 39 min 28 s beside run 27); release 1.0 (c972916) took 21 min 59 s | commit be5d53b (later commits change this file only) |
+| CI | under 180 minutes, aim 20 | 31 min 9 s, exit 0, on a clean clone of f6a40b4 with an empty home folder, with run 29's make paused meanwhile; be5d53b took 40 min 16 s; release 1.0 (c972916) took 21 min 59 s | commit f6a40b4 (later commits change this file only) |
 
 ## Sign-off
 
@@ -269,8 +269,8 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, the
 mux select check and the GDS stream; and `signoff run --early` on the
-stitched database. A clean clone of commit be5d53b ran `.ci/run` in 40 min
-16 s, exit 0, with an empty home folder on an otherwise idle machine;
+stitched database. A clean clone of commit f6a40b4 ran `.ci/run` in 31 min
+9 s, exit 0, with an empty home folder, while run 29's make was paused;
 release 1.0 (c972916) took 21 min 59 s. Later commits change this file
 only. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
