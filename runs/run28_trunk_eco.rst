@@ -131,8 +131,10 @@ signoff THREADS=10 SIGNOFF_ARGS=--record`` of the commit that carries it,
 repeated the test's balancing in its tree stage (target 370.1 ps, 1129
 delay buffers); its tree database reads a mean and latest ``vclk`` register
 arrival of 335.4 and 357.9 ps by the same script, against 371.7 and 393.7
-ps on run 26's tree database. Its routing and sign-off had not ended when
-this record was written.
+ps on run 26's tree database. Its tree stage repaired to setup +0.8 ps and
+hold +9.7 ps at SS, and its global routing stage to +9.8 ps and +9.3 ps
+with no overflow; its detailed routing was running when this record was
+written.
 
 The ECO on run 27's layout
 --------------------------

@@ -821,3 +821,21 @@ use global-route parasitics, and their overflow is the global router's.
      - n/a
      - drc 3 of 3
      - own clock tree check passes (344.2 ps, port registers inside); models' window 2.2 ps under its low end; ir 1.04% (VDD) and 1.10% (VSS); 71.99 mW
+   * - 29
+     - f7b72b4 (clean clone, ``make signoff THREADS=10``)
+     - clock tree and repair (placement parasitics, built tree)
+     - 0.8
+     - 0.0
+     - 9.7
+     - n/a
+     - not run
+     - 157,495 instances; balancing target 370.1 ps (run 26: 410.0 ps), 1129 delay buffers; shift stage at SS: scan_en setup -1104.6 ps before, +48.8 and +100.3 ps after its two repair calls; shift hold +10.2 ps (SS) and +10.0 ps (FF)
+   * - 29
+     - f7b72b4
+     - global routing and repair (global-route parasitics)
+     - -50.2 routed; 9.8 repaired
+     - -1.325 routed; 0.0 repaired
+     - -6.4 routed; 9.3 repaired
+     - 0
+     - not run
+     - 160,084 instances; 1,234,554 um of global routes; 4319 s at 10 threads, of which about 31 minutes paused while CI ran
