@@ -133,8 +133,8 @@ delay buffers); its tree database reads a mean and latest ``vclk`` register
 arrival of 335.4 and 357.9 ps by the same script, against 371.7 and 393.7
 ps on run 26's tree database. Its tree stage repaired to setup +0.8 ps and
 hold +9.7 ps at SS, and its global routing stage to +9.8 ps and +9.3 ps
-with no overflow; its detailed routing was running when this record was
-written.
+with no overflow, and its routing stage ended with 0 violations; its
+repair stage was running when this record was written.
 
 The ECO on run 27's layout
 --------------------------

@@ -839,3 +839,12 @@ use global-route parasitics, and their overflow is the global router's.
      - 0
      - not run
      - 160,084 instances; 1,234,554 um of global routes; 4319 s at 10 threads, of which about 31 minutes paused while CI ran
+   * - 29
+     - f7b72b4
+     - detailed routing (routing stage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 violations
+     - 996,126 um, 1,489,246 vias, 3700 s at 10 threads, 48.9 GB peak with swap

@@ -202,9 +202,10 @@ Open, each with its figure in `signoff/pending` where it has a row:
   371.7 and 393.7 ps on run 26's. Its tree stage repaired to setup +0.8 ps
   and hold +9.7 ps at SS (157,495 instances), and its global routing stage
   to +9.8 ps and +9.3 ps with no overflow (160,084 instances; run 26: +10.7
-  and +5.7 ps). Its detailed routing was in its optimization iterations
-  (4481 violations after the first) when this commit was made; its repair
-  and ECO stages, views and sign-off had not run.
+  and +5.7 ps). Its routing stage ended with 0 violations (996,126 um,
+  1,489,246 vias, 3700 s at 10 threads, 48.9 GB peak); its repair stage
+  was running when this commit was made, and its ECO stage, views and
+  sign-off had not run.
 - The `func` models' `vclk` insertion window (own hand-off check): run 28's
   models put the earliest clocked pin's early arrival at 267.8 ps at SS and
   185.8 ps at FF, 2.2 and 2.4 ps under the windows' low ends (270 and
