@@ -206,10 +206,13 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.md5 | $(LIBS)
 	$(STAGE_ENV) $(call timed,8_repair_route)$(OPENROAD) -log $(LOGS)/8_repair_route.log flow/eco_reroute.tcl
 	rm -f $(BUILD)/8_route.spef
 
-# ECO stage: setup, hold and slew by threshold swaps that keep the wires;
-# then the drivers of pins still over the slew target take a larger size,
-# and their nets alone are routed again around the kept wires
-$(BUILD)/8_eco.md5: $(BUILD)/8_repair.odb flow/eco.tcl flow/eco_slew.tcl flow/eco_slew_route.tcl $(ROUTE_SETTINGS) FORCE
+# ECO stage: the vclk trunk's top levels in SLVT, then setup, hold and slew
+# by threshold swaps that keep the wires; then the drivers of pins still over
+# the slew target take a larger size and hold endpoints still under the margin
+# take delay buffers, and their nets alone are routed again around the kept
+# wires
+$(BUILD)/8_eco.md5: $(BUILD)/8_repair.odb flow/eco.tcl flow/clock_balance.tcl flow/eco_slew.tcl flow/eco_slew_route.tcl \
+  $(ROUTE_SETTINGS) FORCE
 	$(stamp)
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.md5 | $(LIBS)

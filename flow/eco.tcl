@@ -1,14 +1,31 @@
 source flow/common.tcl
 source flow/route_settings.tcl
+source flow/clock_balance.tcl
 
 # the stage's slew swaps aim this far under the cells' 320 ps limit at SS,
 # and may turn at most this share of all cells into SLVT (the
 # specification's limit is 25%)
 set eco_slew_margin_percent 5
 set eco_slvt_share_percent 1
+# levels of the vclk trunk, from the port, in SLVT after routing: the tree
+# stage takes the top two before its balancing, and the routed wires put the
+# vclk arrivals later than the tree stage's placement estimate. Four levels
+# put the port registers' arrivals inside their window at SS and FF, with the
+# latest register under the 350 ps limit, on the routed parasitics. The
+# buffers keep their footprint and pins, so every wire stays as routed; the
+# clock gates, delay buffers and the trees below the gates are left as they are.
+set eco_trunk_slvt_depth 4
 
 read_db $build/8_repair.odb
 read_corner_libraries
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+# before the parasitics and the constraints, since the port budgets count
+# from the register nearest the mean clock arrival when they are read
+set trunk_swaps [trunk_to_slvt vclk $eco_trunk_slvt_depth]
 
 source $platform/setRC.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -46,6 +63,7 @@ proc report_eco {summary label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   flush $summary
 }
+puts $summary "vclk trunk: $trunk_swaps buffers of its top $eco_trunk_slvt_depth levels to SLVT"
 report_eco $summary "routed"
 
 # setup by threshold swaps alone: an RVT and an LVT cell of one size share
@@ -57,11 +75,6 @@ report_eco $summary "routed"
 # the wires: in run 13 the resizer's vt_swap move, with the global router
 # started to take its changes, left both nets of its one swapped cell without
 # wires, and sign-off found them open.
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
 set routed_nets {}
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {

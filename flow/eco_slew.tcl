@@ -175,7 +175,55 @@ foreach entry [slew_violators] {
 }
 puts $summary [format "resized %d; pins over the target %d; setup WNS %.1f ps, hold WNS %.1f ps (on the wires before routing again)" \
   [llength $choices] [sta::max_slew_violation_count] [setup_wns] [hold_wns]]
+
+# hold at FF still under the ECO margin after the swaps, on a path whose
+# cells are RVT already, so that no swap slows it: the endpoint's pin gets
+# delay buffers ahead of it, one for each step of the buffer's delay at FF
+# that the slack lacks, at most hold_buffers_max, when the endpoint's setup
+# at SS keeps the margin after their delay at SS. The steps are the cell's
+# delays with a short wire, rounded down at FF and up at SS, so that the
+# count errs towards hold and the setup test towards setup. The routing step
+# places the buffers beside the pin and routes their nets; output ports are
+# left to their budgets.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_step_ff_ps 12.0
+set hold_step_ss_ps 30.0
+set hold_buffers_max 3
+set hold_choices {}
+# the endpoints are read out first, since each search frees the paths of the
+# one before it
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -corner FF -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max [expr {$eco_hold_margin_ps - 0.05}]] {
+  lappend hold_ends [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
+}
+foreach end $hold_ends {
+  lassign $end pin slack
+  set name [get_full_name $pin]
+  if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
+    puts $summary [format "hold: %s %.1f ps at FF is a port, left to its budget" $name $slack]
+    continue
+  }
+  set count [expr {int(ceil(($eco_hold_margin_ps - $slack) / $hold_step_ff_ps))}]
+  set setup_path [lindex [find_timing_paths -path_delay max -corner SS -to $pin -group_path_count 1] 0]
+  set setup [expr {$setup_path eq "" ? 1e9 : [sta::time_sta_ui [$setup_path slack]]}]
+  if {$count > $hold_buffers_max || $setup - $count * $hold_step_ss_ps < $eco_setup_margin_ps} {
+    puts $summary [format "hold: %s %.1f ps at FF, setup %.1f ps at SS: %d buffers would be needed, left as it is" \
+      $name $slack $setup $count]
+    continue
+  }
+  lappend hold_choices [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $count]
+  puts $summary [format "hold: %s %.1f ps at FF, setup %.1f ps at SS: %d of %s ahead of it" \
+    $name $slack $setup $count $hold_cell]
+}
+puts $summary "hold: [llength $hold_choices] endpoints take delay buffers"
 close $summary
+
+set out [open $build/8_eco_hold.txt w]
+foreach choice $hold_choices {
+  puts $out [list {*}$choice $hold_cell]
+}
+close $out
 
 set out [open $build/8_eco_slew.txt w]
 foreach choice $choices {

@@ -1,9 +1,10 @@
 # the ECO stage's slew routing step, in a session of its own: the drivers
 # that the slew step chose (flow/eco_slew.tcl, $build/8_eco_slew.txt) take
-# their larger cell on a fresh copy of the swapped database, move to the
-# nearest legal place with every other cell held, and the nets of those
-# cells lose their wires and are routed again with every other wire in
-# place. With no choice the swapped database is written as it is.
+# their larger cell on a fresh copy of the swapped database, the hold
+# endpoints that it chose ($build/8_eco_hold.txt) take their delay buffers,
+# these cells move to the nearest legal place with every other cell held,
+# and their nets lose their wires and are routed again with every other wire
+# in place. With no choice the swapped database is written as it is.
 # The router's first pass still visits the whole die (run 27: 62 minutes and
 # 49 GB for 8 nets), and its later passes may move other nets' wires near a
 # violation (16 nets in run 27). Routing only changed nets stopped with
@@ -30,8 +31,22 @@ foreach line [split [string trim [read $list]] "\n"] {
 }
 close $list
 
-if {[llength $choices] == 0} {
-  puts $summary "routing step: no cell resized, the swapped database is written as it is"
+# the hold step's endpoints: instance, pin, buffer count and cell
+set hold_choices {}
+set list [open $build/8_eco_hold.txt]
+foreach line [split [string trim [read $list]] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[llength $line] != 4 || ![string is integer -strict [lindex $line 2]]} {
+    error "eco slew route: hold line not read: $line"
+  }
+  lappend hold_choices $line
+}
+close $list
+
+if {[llength $choices] == 0 && [llength $hold_choices] == 0} {
+  puts $summary "routing step: no cell resized and no buffer added, the swapped database is written as it is"
   close $summary
   write_db $build/8_eco.odb
   exit
@@ -62,7 +77,46 @@ foreach choice $choices {
   lappend changed $inst
 }
 
-# only the resized cells move: the rest are held where the router left them
+# delay buffers ahead of each hold endpoint's pin, in a chain from the net's
+# driver side, each first put on the pin's place
+set added 0
+foreach choice $hold_choices {
+  lassign $choice inst_name pin_name count cell
+  set inst [$block findInst $inst_name]
+  set master [[ord::get_db] findMaster $cell]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "eco slew route: $inst_name or $cell is not in the database"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco slew route: $inst_name has no connected pin $pin_name"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$inst getLocation] x y
+  }
+  set net [$iterm getNet]
+  for {set i 0} {$i < $count} {incr i} {
+    incr added
+    set buffer [odb::dbInst_create $block $master eco_hold_$added]
+    set output [odb::dbNet_create $block eco_hold_net_$added]
+    if {$buffer eq "NULL" || $output eq "NULL"} {
+      error "eco slew route: eco_hold_$added or its net could not be made"
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend changed $buffer
+    set net $output
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts $summary "routing step: $count of $cell ahead of $inst_name/$pin_name"
+}
+
+# only the resized and added cells move: the rest are held where the router
+# left them
 set held {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $changed $inst] >= 0} {
