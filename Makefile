@@ -209,15 +209,16 @@ $(BUILD)/8_repair.odb: $(BUILD)/8_repair.md5 | $(LIBS)
 # ECO stage: the vclk trunk's top levels in SLVT, then setup, hold and slew
 # by threshold swaps that keep the wires; then the drivers of pins still over
 # the slew target take a larger size and hold endpoints still under the margin
-# take delay buffers, and their nets alone are routed again around the kept
-# wires
-$(BUILD)/8_eco.md5: $(BUILD)/8_repair.odb flow/eco.tcl flow/clock_balance.tcl flow/eco_slew.tcl flow/eco_slew_route.tcl \
-  $(ROUTE_SETTINGS) FORCE
+# in func (both corners) or in shift (FF) take delay buffers, and their nets
+# alone are routed again around the kept wires
+$(BUILD)/8_eco.md5: $(BUILD)/8_repair.odb flow/eco.tcl flow/clock_balance.tcl flow/eco_slew.tcl flow/eco_shift_hold.tcl \
+  flow/eco_slew_route.tcl constraints/shift.sdc $(ROUTE_SETTINGS) FORCE
 	$(stamp)
 
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.md5 | $(LIBS)
 	$(STAGE_ENV) $(call timed,8_eco)$(OPENROAD) -log $(LOGS)/8_eco.log flow/eco.tcl
 	$(STAGE_ENV) $(call timed,8_eco_slew)$(OPENROAD) -log $(LOGS)/8_eco_slew.log flow/eco_slew.tcl
+	$(STAGE_ENV) $(call timed,8_eco_shift_hold)$(OPENROAD) -log $(LOGS)/8_eco_shift_hold.log flow/eco_shift_hold.tcl
 	$(STAGE_ENV) $(call timed,8_eco_slew_route)$(OPENROAD) -log $(LOGS)/8_eco_slew_route.log flow/eco_slew_route.tcl
 
 # final stage: fill, the final database and its reports, and the GDS

@@ -224,10 +224,10 @@ foreach choice $hold_choices {
   puts $out [list {*}$choice $hold_cell]
 }
 close $out
+# the extracted wires stay for the shift hold step (flow/eco_shift_hold.tcl)
 
 set out [open $build/8_eco_slew.txt w]
 foreach choice $choices {
   puts $out [join $choice " "]
 }
 close $out
-file delete $build/8_eco_swap.spef
