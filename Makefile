@@ -29,7 +29,7 @@ cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/8_route.odb
 repair: $(BUILD)/8_repair.odb
-eco: $(BUILD)/8_eco.odb
+eco: $(BUILD)/8_slew.odb
 flow-ci: place check-floorplan
 
 # run-time copies of the slow-corner libraries; the clock gate's falling-only
@@ -227,7 +227,16 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.md5 | $(LIBS)
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 
-$(BUILD)/9_final.md5: $(BUILD)/8_eco.odb flow/final.tcl $(SETTINGS) constraints/func.sdc FORCE
+# the ECO stage's slew swaps on its routed wires: each pin that its routing
+# step left over the slew target has its driver made one threshold step
+# faster, keeping every wire
+$(BUILD)/8_slew.md5: $(BUILD)/8_eco.odb flow/eco_slew_swap.tcl $(ROUTE_SETTINGS) FORCE
+	$(stamp)
+
+$(BUILD)/8_slew.odb: $(BUILD)/8_slew.md5 | $(LIBS)
+	$(STAGE_ENV) $(call timed,8_slew)$(OPENROAD) -log $(LOGS)/8_slew.log flow/eco_slew_swap.tcl
+
+$(BUILD)/9_final.md5: $(BUILD)/8_slew.odb flow/final.tcl $(SETTINGS) constraints/func.sdc FORCE
 	$(stamp)
 
 $(BUILD)/9_final.odb: $(BUILD)/9_final.md5 | $(LIBS)

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-read_db $build/8_eco.odb
+read_db $build/8_slew.odb
 read_libraries
 
 # a net named like an instance stops netlist readers, and the tree stage of
