@@ -129,15 +129,16 @@ proc remove_delay_buffer {gate} {
   return 1
 }
 
-# delay buffers ahead of each gate of a clock until the mean arrival at its
-# sinks comes within one buffer of the latest gate's; in rounds, since each
-# buffer also loads the tree above it. The target is the latest gate's mean
-# arrival in the first round and stays fixed: run 20 took each round's latest
-# gate as the next round's target, and since a buffer delays a little more
-# than the step, every overshoot raised the target, from 408.6 to 430.4 ps
-# in three rounds, with every gate, the latest ones too, behind one or two
-# buffers. A gate that ends more than half a step over the target loses a
-# buffer again.
+# delay buffers ahead of each gate of a clock, in rounds, since each buffer
+# also loads the tree above it. The target is the latest gate's mean sink
+# arrival in the first round and stays fixed, since a target taken from each
+# round's latest gate rises with every overshoot. In each round a gate under
+# the target takes one buffer for each whole step that it lies under, and a
+# gate more than half a step over it loses one for each step, rounded, that
+# it lies over, and at least one. A buffer delays more than the step ahead of a large gate, so such a
+# gate can end over the target in the round that adds its buffers; when the
+# rounds end with no change, every gate lies between one step under the
+# target and half a step over it.
 proc balance_clock_gates {clock delay_cell step rounds} {
   set gates {}
   foreach gate [clock_gates] {
@@ -538,14 +539,10 @@ proc trunk_levels {net_name} {
 # each trunk buffer at the centre of the box of its loads, the lowest level
 # first, so that a level moves to where the level below it ended. The tree
 # builder leaves a buffer where its H-tree branches, which can lie at one
-# end of its loads: in run 26's tree a level-4 buffer sat 55 um above the
-# three leaf buffers of the bottom edge's clock gates and gave them a 32 ps
-# wire, those gates came out 30 ps later than the mean, and since the
-# balancing raises every gate to the latest one, the whole vclk tree came out
-# 21 ps later than release 1.0's. Run 26's stitched database with the trunk
-# buffers centred gave a balancing target of 392.0 ps, against 410.0 ps.
-# The buffers are legalized with the rest after the balancing. Returns the
-# number of buffers moved and the longest move in um.
+# end of its loads; the long wire from there makes its gates the latest, and
+# since the balancing raises every gate to the latest one, it delays the
+# whole tree. The buffers are legalized with the rest after the balancing.
+# Returns the number of buffers moved and the longest move in um.
 proc centre_trunk_buffers {net_name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set moved 0

@@ -180,8 +180,8 @@ place_trunk_drivers $trunk_nets $clock_mux $hclk_trunk
 
 # vclk trunk buffers at the centres of their loads; the hclk trunk's five
 # buffers are left where the tree builder put them, since centring them
-# raised its balancing target from 318.7 to 324.8 ps on run 26's stitched
-# database. Then the vclk trunk's top levels in SLVT (settings).
+# raised its balancing target. Then the vclk trunk's top levels in SLVT
+# (settings).
 foreach net $trunk_nets {
   lassign [centre_trunk_buffers $net] moved longest
   puts $gate_slew [format "trunk %s: %d buffers centred on their loads, longest move %.1f um" $net $moved $longest]

@@ -32,18 +32,18 @@ set trunk_cluster_size 8
 set trunk_cluster_diameter 30
 set trunk_buffer_distance 60
 # levels of the vclk trunk, from the port, that take SLVT after the tree
-# builder: 2 is the port buffer and the root, which every vclk sink passes
-# through. The tree stage alone on run 26's stitched database, with the
-# trunk buffers centred, gave a balancing target of 392.0 ps with no level
-# in SLVT, 370.1 ps with 2, 357.6 ps with 4 and 339.4 ps with the whole
-# trunk, on placement parasitics at SS. The final databases of release 1.0
-# and of run 27 put the mean vclk arrival 63 ps and the latest register 32
-# ps under that target, so 2 aims the mean at about 307 ps and the latest
-# register at about 338 ps, inside the 270 to 350 ps of the port registers'
-# window with room at both ends; 4 and more put the mean under 295 ps.
+# builder and before the balancing: 2 is the port buffer and the root, which
+# every vclk sink passes through. They lower the balancing target and so the
+# number of delay buffers; the ECO stage takes further levels on the routed
+# wires, where the arrivals that the port registers' window judges are known.
 set trunk_slvt_depth 2
-# the step is no less than one delay buffer at SS, so that balancing never
-# overshoots the latest gate
+# the balancing's delay buffer and step: a gate takes one buffer for each
+# whole step that its mean sink arrival lies under the target, and when it
+# lies more than half a step over, loses one for each step over, rounded,
+# and at least one. The step is the buffer's delay at SS ahead of a small
+# gate; ahead of a large gate it delays up to about 37 ps, so such a gate can
+# end over the target in the round that adds its buffers, and the next round
+# takes one back.
 set clock_delay_cell BUFx2_ASAP7_75t_L
 set clock_delay_step 22
 
