@@ -9,16 +9,17 @@ and modes are those of the Rysyn-MVM interface document and the Rysyn-MVM
 specification, which this note does not repeat.
 
 The views in ``views/`` and every figure below come from the final database
-of run 28. It is the database of run 26, built with ``make signoff`` from a
-clean checkout of commit 8701283 (RTL frozen at df74304), with the flow's ECO
-stage run again at commit 0ea44a3 (run 27: two data-path drivers resized
-for slew and their nets routed again) and the ``vclk`` trunk's 181 buffers
-then given the SLVT cell of their size by ``flow/eco_trunk_slvt.tcl`` at
-commit 46b6c9e (run 28: no wire changed). Figures of another run name it.
-The sign-off of run 28 gave SIGNOFF PASS and
-found the views in ``views/`` equal to the ones its build wrote. The block's own clock tree check passes on this
-database; the models' insertion window misses its low end by 2.2 ps at SS
-and 2.4 ps at FF, an open item of the README that applies to these views. A
+of run 32. It is the database of run 29, built with ``make signoff`` from an
+empty build of commit f7b72b4 (RTL frozen at df74304) up to the repair
+stage, with the ECO stage of the flow at commits 219f4c1 and 9a0af08 (the
+``vclk`` trunk's top four levels in SLVT, threshold swaps, three drivers
+resized, 141 delay buffers for hold and their nets routed again) and the
+slew swap stage of 1f42159 (two drivers in SLVT, no wire changed), all run
+by ``make signoff``. Figures of another run name it. The sign-off of run 32
+(df0caff) gave SIGNOFF PASS and found the views in ``views/`` equal to the
+ones its build wrote. The block's own clock tree check passes on this
+database; the models' insertion window misses its low end by 6.7 ps at SS
+and 6.3 ps at FF, an open item of the README that applies to these views. A
 later database gives new views by the same make target, and its figures
 replace the ones given here.
 
@@ -77,11 +78,9 @@ same file. The macros have no layout in the kit and stay empty cells in the
 GDS, judged by their LEF pins. The order of the flip-flops in the scan
 definition is traced on the database alone, and no other tool reads it back.
 
-The make of run 28 built the final stage from the ECO's database and wrote
-the views (each model session 3.8 to 4.4 minutes at 4 threads, four side by
-side); ``make handoff-checks`` read them back before sign-off, and its
-``make signoff`` ran the checks again at three threads beside sign-off,
-with these results:
+The make of run 32 wrote the views (about 20 minutes at 10 threads), and
+its ``make signoff`` ran the checks at three threads beside sign-off, with
+these results:
 
 .. list-table::
    :header-rows: 1
@@ -96,12 +95,12 @@ with these results:
      - passes: 399 pins with equal shapes in the LEF and the DEF, 130 west,
        131 east and 136 south, 22 straps of each supply on M9
    * - Netlist
-     - passes: 154,450 cells, each on ``VDD`` and ``VSS``
+     - passes: every cell on ``VDD`` and ``VSS``
    * - SDC, ``func`` and ``capture``
-     - passes: setup +15.49 ps and hold +29.81 ps at SS, no violating
+     - passes: setup +11.71 ps and hold +36.59 ps at SS, no violating
        endpoint, equal in OpenSTA and in the writing session
    * - SDC, ``shift``
-     - passes: setup +57.53 ps and hold +24.56 ps at SS, no violating
+     - passes: setup +51.42 ps and hold +23.23 ps at SS, no violating
        endpoint, equal in both
    * - Scan definition
      - passes: 16 chains of 1124 to 1132 flip-flops, flushed and shifted
@@ -168,25 +167,26 @@ its feed points, is:
      - VSS
      - Source and feed
    * - Functional peak workload
-     - 1.04% (6.54 mV)
-     - 1.10% (6.92 mV)
-     - sign-off ``ir``, run 28; fed at 1166 VDD and 1078 VSS points, every
+     - 1.11% (7.01 mV)
+     - 0.76% (4.79 mV)
+     - sign-off ``ir``, run 32; fed at 1166 VDD and 1078 VSS points, every
        2 um along the M9 straps of each rail under the part of each 20 um bump
        pad inside the die (``make bump-sources``), as the specification's
        Power and bumps section gives
    * - Shift, worst group
-     - 2.61% (16.43 mV, group 1; the other groups 0.70% to 1.14%)
-     - 1.25% (7.88 mV, group 3; the others 0.74% to 0.78%)
-     - own check ``check-shift-ir``, run 28; fed over the whole overlap of
+     - 2.57% (16.19 mV, group 1; the other groups 0.69% to 1.13%)
+     - 1.25% (7.85 mV, group 3; the others 0.73% to 0.79%)
+     - own check ``check-shift-ir``, run 32; fed over the whole overlap of
        each bump pad with the M9 straps of its rail (110 feed shapes a rail)
 
 Static drop is linear in current, so at 1.25 times functional peak the block
-takes 1.30% of VDD and 1.37% of VSS, and the chip's grid and bumps may drop
-at most 1.70% on VDD and 1.63% on VSS at that power, within the 3% limit of
+takes 1.39% of VDD and 0.95% of VSS, and the chip's grid and bumps may drop
+at most 1.61% on VDD and 2.05% on VSS at that power, within the 3% limit of
 the specification's Power and bumps section. In shift the chip's part is
-the limit less 2.61% on VDD and 1.25% on VSS. The shift figure on VDD comes
-from the east end of rows 182 and 183 (x 239.6 um, y 51.6 um), where the
-drop rises from about 1 mV at x 220 um to 16.4 mV at the rows' end.
+the limit less 2.57% on VDD and 1.25% on VSS. On run 28's database the
+shift figure on VDD came from the east end of rows 182 and 183 (x 239.6 um,
+y 51.6 um), where the drop rose from about 1 mV at x 220 um to 16.4 mV at
+the rows' end; run 32's node was not read.
 The macro power behind the functional figure is the requirements' per-macro
 figure, not a view of the macros, so these figures are estimates.
 
@@ -197,7 +197,7 @@ Each clock enters at its pin and reaches every register through the block's
 own tree, so the chip drives the pin and closes its tree to the pin. The port
 budgets count from the mean clock arrival at the block's registers, and the
 neighbouring units close their trees to the same figure, as the
-specification's Timing section requires. The arrivals of run 28's tree are:
+specification's Timing section requires. The arrivals of run 32's tree are:
 
 .. list-table::
    :header-rows: 1
@@ -208,26 +208,26 @@ specification's Timing section requires. The arrivals of run 28's tree are:
      - FF
      - Window
    * - Mean over every register
-     - 306.1 ps
-     - 212.9 ps
+     - 307.2 ps
+     - 208.8 ps
      -
    * - The 707 port registers
-     - 294.9 to 320.9 ps
-     - 203.3 to 225.5 ps
-     - SS 270 to 350 ps, FF 187.8 to 243.4 ps
+     - 301.7 to 332.2 ps
+     - 203.4 to 232.5 ps
+     - SS 270 to 350 ps, FF 183.6 to 238.0 ps
    * - Latest register
-     - 344.2 ps
-     - 238.3 ps
+     - 336.3 ps
+     - 232.5 ps
      -
 
-The FF window is the SS window scaled by 0.696, the tree's own ratio of FF to
-SS mean arrival. On run 28's tree every port register lies inside its
-window at both corners, 24.9 ps above the low end and 29.1 ps under the
-high end at SS. The latest register,
-``u_fetch.u_issue.queue_bank[1].slot[1].entry[44]``, is not a port register
-and lies 5.8 ps under the specification's insertion limit at SS. The skew
-is 57.3 ps at SS and 42.5 ps at FF. ``hclk`` arrives at 241.0 ps mean at SS
-and 153.7 ps at FF (own check ``check-clock-tree``, run 28). These arrivals include the
+The FF window is the SS window scaled by 0.680, the tree's own ratio of FF to
+SS mean arrival. On run 32's tree every port register lies inside its
+window at both corners, 31.7 ps above the low end and 17.8 ps under the
+high end at SS, and 19.8 ps above and 5.5 ps under at FF. The latest
+register at SS, ``u_resolve.slot_half[1].area5[2]``, is not a port register
+and lies 13.7 ps under the specification's insertion limit. The skew is
+54.9 ps at SS and 43.7 ps at FF. ``hclk`` arrives at 241.0 ps mean at SS
+and 153.6 ps at FF (own check ``check-clock-tree``, run 32). These arrivals include the
 ten macro clock pins, whose timing views are typical only, so the FF figures
 are estimates.
 
@@ -242,20 +242,20 @@ SDC names, whose arrival the Liberty model check uses:
      - Reference register
      - Arrival, late and early
    * - ``vclk``, SS
-     - ``u_resolve.slot_half[1].sy1[8]``
-     - 301.9 and 288.4 ps
+     - ``u_cluster.handoff_syy[150]``
+     - 303.9 and 288.3 ps
    * - ``hclk``, SS
-     - ``u_config.u_ahb.rend_scale[84]``
-     - 246.1 and 227.1 ps
+     - ``u_config.u_ahb.rend_rows[49]``
+     - 245.3 and 227.8 ps
    * - ``vclk``, FF
-     - ``u_fetch.u_issue.queue_bank[3].slot[4].entry[52]``
-     - 213.3 and 202.2 ps
+     - ``u_cluster.slot[6].sum[88]``
+     - 209.3 and 198.0 ps
    * - ``hclk``, FF
-     - ``u_config.u_ahb.rend_col_first[20]``
-     - 157.1 and 146.5 ps
+     - ``u_config.u_ahb.rend_foot[18]``
+     - 156.0 and 147.5 ps
 
 These arrivals are without derates, as the models are. They come from the
-model sessions of run 28's database.
+model sessions of run 32's database.
 
 Timing models
 -------------
@@ -290,7 +290,7 @@ must then equal the flat slack of the session that wrote the model, without
 derates on either side, within 2 ps. The ``func`` model's ``vclk`` insertion,
 from its earliest to its latest register, must lie in the window of the
 Clocks section. At FF the check scales the SS window by the model's own ratio
-of FF to SS insertion (earliest plus latest), which is 0.6970 on this
+of FF to SS insertion (earliest plus latest), which is 0.6906 on this
 database.
 
 .. list-table::
@@ -305,30 +305,30 @@ database.
    * - ``func``, SS
      - 335
      - 0.00 ps
-     - 267.8 to 343.1 ps, outside 270 to 350 ps (fails)
-     - 54.9 ps
+     - 263.3 to 335.0 ps, outside 270 to 350 ps (fails)
+     - 54.4 ps
    * - ``func``, FF
      - 335
      - 0.00 ps
-     - 185.8 to 240.0 ps, outside 188.2 to 243.9 ps (fails)
-     - 34.0 ps
+     - 180.2 to 233.0 ps, outside 186.5 to 241.8 ps (fails)
+     - 33.3 ps
    * - ``shift``, SS
      - 5
      - 0.00 ps
-     - 224.5 to 322.4 ps, no window
-     - 31.4 ps
+     - 224.8 to 328.7 ps, no window
+     - 33.7 ps
    * - ``shift``, FF
      - 6
      - 0.00 ps
-     - 142.4 to 230.2 ps, no window
-     - 23.3 ps
+     - 142.8 to 226.0 ps, no window
+     - 25.0 ps
 
 Note that the output arcs agree by construction, since their tables are
 pinned to the flat arrivals, so for outputs the check shows only that the
 load and the two libraries are read as intended. The input arcs are the
 tool's own and agree within 0.005 ps. The model's ``vclk`` insertion runs
 from the earliest early arrival to the latest late arrival of all clocked
-pins. Its earliest end lies 2.2 ps under the window at SS and 2.4 ps at FF,
+pins. Its earliest end lies 6.7 ps under the window at SS and 6.3 ps at FF,
 while the latest end lies inside, so ``make handoff`` builds every view and
 fails in ``handoff-checks`` on ``model_func_SS`` and ``model_func_FF`` alone.
 
@@ -336,7 +336,7 @@ In ``shift`` every scan flip-flop takes its group's clock, which is generated
 at the group's gate inside the block with its own stagger.
 ``write_timing_model`` gives such arcs the edges of ``vclk`` at the pin, which
 puts them whole ``vclk`` periods off. The shift models therefore leave out the arcs of the
-ports whose worst paths start or end at a group clock (367 at SS, 366 at FF),
+ports whose worst paths start or end at a group clock (366 at SS, 365 at FF),
 and carry ``ahb_hready`` and ``scan_phase`` alone, with ``ahb_hreadyout``
 as well at FF. The functional ports are timed by the ``func`` and ``capture``
 constraints, since their flip-flops take scan data in shift, and the scan
@@ -364,7 +364,7 @@ the 4 ns port budget at SS and FF, with 5% derates. It also states the rules
 for ``scan_en``, the phase ring and ``scan_phase``. The flush testbench reads
 it and shifts every chain of the final netlist against it.
 
-On run 28's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
+On run 32's database the chains hold 1124 to 1132 flip-flops, 0.7% apart.
 The slacks in the definition come from the shift model sessions, which time
 the ports without the specification's port driver, clock pins included.
 Their worst figures are:
@@ -377,26 +377,28 @@ Their worst figures are:
      - Worst setup slack
      - Worst hold slack
    * - ``scan_in``, SS
-     - 5.713 ns
-     - 0.016 ns (``scan_in[6]``)
+     - 5.755 ns
+     - 0.019 ns (``scan_in[6]``)
    * - ``scan_in``, FF
-     - 5.835 ns
-     - 0.015 ns (``scan_in[0]``)
+     - 5.830 ns
+     - 0.011 ns (``scan_in[11]``)
    * - ``scan_out``, SS
-     - 5.388 ns
-     - 0.121 ns
+     - 5.376 ns
+     - 0.106 ns
    * - ``scan_out``, FF
-     - 5.648 ns
-     - 0.024 ns
+     - 5.642 ns
+     - 0.020 ns
 
 Every scan port meets hold at both corners, in the definition's terms (no
 driving cell, 5% derates) and in sign-off's (with the specification's port
-driver: ``shift`` hold +5.9 ps at FF, +18.7 ps at TT, run 28). Run 21's miss
+driver: ``shift`` hold +23.2 ps at SS and +19.2 ps at TT, run 32; at FF
+the worst ``shift`` hold, +4.9 ps, is a fakeram data input, not a scan
+port). Run 21's miss
 at ``scan_in[0]`` (-5.96 ps at FF in sign-off) is closed. The margin is a
 few picoseconds at FF, so the chip's side of the 4 ns budget must not take
 hold margin from the block on any scan port.
 
 Test power in shift, with random scan data at half toggle and each group's
-charge spread over the 2.5 ns before the next group's edge, is 26.1, 34.5,
-26.1 and 33.8 mW for groups 0 to 3 at SS (own check, run 28). The macros take
+charge spread over the 2.5 ns before the next group's edge, is 25.3, 33.7,
+25.3 and 33.0 mW for groups 0 to 3 at SS (own check, run 32). The macros take
 no clock in shift.

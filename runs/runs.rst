@@ -848,3 +848,93 @@ use global-route parasitics, and their overflow is the global router's.
      - n/a
      - 0 violations
      - 996,126 um, 1,489,246 vias, 3700 s at 10 threads, 48.9 GB peak with swap
+   * - 29
+     - f7b72b4
+     - repair stage (routed extraction; clock, ``scan_en``, shift and func steps, full route)
+     - -14.1 routed
+     - -61.3 routed
+     - -7.2 routed
+     - n/a
+     - 0 violations
+     - 1 clock gate sized up and cloned; ``scan_en`` in shift +32.5 ps; shift hold at FF +10.0 ps with 339 buffers; 497 func instances changed or added; full route of 155,050 nets, 2979 s, 48.9 GB
+   * - 29
+     - f7b72b4
+     - ECO stage (swaps, slew step and its routing)
+     - 13.8
+     - 0.0
+     - -5.4 (FF)
+     - n/a
+     - 0 violations
+     - 97 threshold swaps; 3 drivers resized; the slew step's routing 2129 s
+   * - 29
+     - f7b72b4
+     - final stage (SS)
+     - 14.6
+     - 0.0
+     - 29.8 (SS)
+     - n/a
+     - not run
+     - own clock tree check on a copy: pass at SS (346.9 ps, mean 317.9 ps), fail at FF (21 port registers up to 2.3 ps over); func hold at FF -5.3 ps at ``u_queue.macro[1].u_ram.u_macro/wd_in[179]``; stopped while writing the views
+   * - 30
+     - 219f4c1 (run 29's build)
+     - ECO stage (trunk levels 3 and 4 to SLVT, swaps, slew and hold steps, routing)
+     - 11.3
+     - 0.0
+     - -5.0 (FF) before the buffers
+     - n/a
+     - 0 violations
+     - 6 trunk buffers to SLVT, 82 threshold swaps, 3 drivers resized, 140 delay buffers at 139 endpoints; 288 nets routed again, 2873 s, 48.5 GB
+   * - 30
+     - 219f4c1
+     - final stage (SS)
+     - 10.2
+     - 0.0
+     - 36.6 (SS)
+     - n/a
+     - 6 pins over 320 ps
+     - own clock tree check pass at SS and FF; flow timing func hold at FF +4.9 ps, shift hold at FF -2.4 ps; its sign-off, stopped after 22 minutes (memory), had failed ``electrical`` on these 6 pins and ``slack`` on shift hold at FF (-2.356 ps, ``scan_in[9]``)
+   * - 31
+     - ac9c749 and c9132cb (clean clone)
+     - clock tree and repair
+     - 0.8
+     - 0.0
+     - 9.7
+     - n/a
+     - not run
+     - ``1_synth.v``, ``4_place.odb``, ``5_scan.odb`` and ``6_cts.odb`` identical byte for byte to run 29's
+   * - 32
+     - 9a0af08 (run 29's build)
+     - ECO stage (as run 30, and the shift hold step)
+     - 11.3
+     - 0.0
+     - -5.0 (FF) before the buffers
+     - n/a
+     - 0 violations
+     - 141 delay buffers at 140 endpoints (1 from shift); 290 nets routed again, 3141 s, 48.9 GB
+   * - 32
+     - 1f42159
+     - slew swap stage (routed extraction)
+     - 12.2
+     - 0.0
+     - 4.9 (FF)
+     - n/a
+     - no wire changed
+     - 6 pins over 320 ps before (worst 357.9 ps), none after: 2 INVx1 drivers to SLVT, worst 313.1 ps
+   * - 32
+     - 1f42159
+     - final stage (SS)
+     - 11.7
+     - 0.0
+     - 36.6 (SS)
+     - n/a
+     - no pin over 320 ps
+     - 386,327 instances with filler; 585 s
+   * - 32
+     - df0caff
+     - sign-off, final database (setup at SS, hold at FF): SIGNOFF PASS, 29 passed
+     - 11.7
+     - 0.0
+     - 4.9 (FF)
+     - n/a
+     - drc 3 of 3
+     - own checks pass but the models' window (6.7 ps under its low end at SS, 6.3 ps at FF); clock tree 336.3 ps, port registers inside at SS and FF; ir 1.11% (VDD) and 0.76% (VSS); 69.95 mW
