@@ -1,14 +1,13 @@
 # the ECO stage's last step, on its routed database: the slew routing step
 # routes its nets again with the detailed router over the whole die, which
-# may move the wires of nets that it did not open (run 30: two long nets,
-# record_data[19] and record_data[27], each driven by an INVx1 across about
-# 100 um, came out with pins at 359.3 and 335.5 ps after the step, against
-# under 304 ps before it). Each pin over the slew target on the extracted
-# wires has its driver made one threshold step faster, as long as that
-# lowers the pin's slew and costs neither setup nor hold beyond the ECO
-# margins; the swap keeps the cell's footprint and pins, so every wire stays
-# as routed. The swaps go onto a fresh copy of the database, since
-# extraction drops the router's patch wires from the database in memory.
+# may move the wires of nets that it did not open and raise the slew of
+# their pins after the slew step has read them. Each pin over the slew
+# target on the extracted wires has its driver made one threshold step
+# faster, as long as that lowers the pin's slew and costs neither setup nor
+# hold beyond the ECO margins; the swap keeps the cell's footprint and pins,
+# so every wire stays as routed. The swaps go onto a fresh copy of the
+# database, since extraction drops the router's patch wires from the
+# database in memory.
 source flow/common.tcl
 source flow/route_settings.tcl
 
