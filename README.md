@@ -19,8 +19,9 @@ in `views/`, and every own check passed but one: the hand-off check of the
 end by 6.7 ps at SS and 6.3 ps at FF (Open items). Run 32 is no make from
 an empty build: it continued run 29's build, the clean make of f7b72b4,
 whose stages up to the repair stage make kept since their inputs had not
-changed. The commit after df0caff (8473dfd) changes only comments in the
-tree stage's scripts, which make's stamps count, so a `make signoff` of
+changed. The commits after df0caff change only comments in flow scripts
+(8473dfd in the tree stage's, 55275cb in the slew swap stage's) and
+documents; make's stamps count the scripts' text, so a `make signoff` of
 main builds again from the tree stage. Run 31, a clean make of those
 scripts, wrote tree-stage databases identical byte for byte to run 29's
 and a global route with run 29's figures; it was in its routing stage when
@@ -59,7 +60,8 @@ last release. Main carries these changes after it:
   driver of each pin that that routing left over the slew target one
   threshold step faster, keeping every wire (1f42159).
 - The tree stage's comments and settings state the action and its reason;
-  the balancing's settings say what its step does (8473dfd, comments only).
+  the balancing's settings say what its step does (8473dfd, comments only;
+  55275cb likewise for the slew swap stage).
 
 Run 29, the clean `make signoff THREADS=10 SIGNOFF_ARGS=--record` of
 f7b72b4 from an empty build, ran every stage to its final database; on that
@@ -204,9 +206,9 @@ Open, each with its figure in `signoff/pending` where it has a row:
   release 1.0. Run 29 built f7b72b4 from an empty build to its final
   database; runs 30 and 32 continued that build with the ECO stage's
   changes, make keeping every stage whose inputs had not changed, and run 32
-  gave SIGNOFF PASS. Main's commit after the views (8473dfd) changes only
-  comments in the tree stage's scripts and settings, whose text make's
-  stamps count, so `make signoff` of main builds again from the tree stage.
+  gave SIGNOFF PASS. Main's commits after the views (8473dfd, 55275cb)
+  change only comments in flow scripts, whose text make's stamps count, so
+  `make signoff` of main builds again from the tree stage.
   Run 31 is that build from a clean clone at 10 threads: its synthesized
   netlist and its placed, scan and tree databases are identical byte for
   byte to run 29's, its global routing stage gave run 29's figures (setup
