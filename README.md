@@ -148,7 +148,7 @@ views only, so every timing figure that involves them is an estimate.
 | Scan flush on the final netlist | every chain shifts, no macro clock edge with `scan_en` high | pass: 16 chains, 3412 shifts | runs 26 to 32 |
 | Four-state reset on the final netlist | no control output unknown after reset | pass: 561 `vclk` and 253 `hclk` samples, none unknown | runs 26 to 32 |
 | Hand-off views | read back by another tool | GDS, abstract, netlist, SDC read-back and scan definition pass; the timing models agree with flat timing within 0.00 ps on every budgeted port; the `func` models' `vclk` insertion (263.3 to 335.0 ps at SS, 180.2 to 233.0 ps at FF) lies 6.7 and 6.3 ps under the low ends of the windows (270 to 350 ps, 186.5 to 241.8 ps); run 28: 2.2 and 2.4 ps under; release 1.0: 6.0 ps over at SS | run 32 |
-| CI | under 180 minutes, aim 20 | 31 min 9 s, exit 0, on a clean clone of f6a40b4 with an empty home folder, with run 29's make paused meanwhile; be5d53b took 40 min 16 s; release 1.0 (c972916) took 21 min 59 s | commit f6a40b4 (later commits change this file only) |
+| CI | under 180 minutes, aim 20 | 27 min 4 s, exit 0, on a clean clone of a96962a with an empty home folder, with run 31's make paused meanwhile (the clone lay outside the project's parent folder, so `lock` was not applicable there; `signoff run --only lock` in the checkout passed); f6a40b4 took 31 min 9 s; release 1.0 (c972916) took 21 min 59 s | commit a96962a (later commits change this file and a comment of a flow script that CI does not run) |
 
 ## Sign-off
 
@@ -296,10 +296,10 @@ fails on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), with the floorplan and chain checks;
 the self-tests of the floorplan check, the scan stage and chain check, the
 mux select check and the GDS stream; and `signoff run --early` on the
-stitched database. A clean clone of commit f6a40b4 ran `.ci/run` in 31 min
-9 s, exit 0, with an empty home folder, while run 29's make was paused;
-release 1.0 (c972916) took 21 min 59 s. Later commits change this file
-only. Each
+stitched database. A clean clone of commit a96962a ran `.ci/run` in 27 min
+4 s, exit 0, with an empty home folder, while run 31's make was paused;
+release 1.0 (c972916) took 21 min 59 s. Later commits change only this
+file and a comment of the slew swap stage, which CI does not run. Each
 sign-off step there ends SIGNOFF PARTIAL, which judges only the checks
 named.
 
