@@ -221,11 +221,17 @@ df0caff went straight to sign-off and the own checks.
        SS and 180.2 to 233.0 ps at FF, 6.7 and 6.3 ps under the windows'
        low ends
 
-The models' low end is the earliest early arrival of any clocked pin,
-which lies about 18 ps under the earliest register's midway latency
-(281.4 ps at SS), so the four trunk levels, chosen on the own clock
-tree check, cost the models' window 5 ps more than three would have; the
-cause of that 18 ps (the pins that set the low end) has not been read.
+The models' low end lies about 18 ps under the earliest register's midway
+latency (281.4 ps at SS), so the four trunk levels, chosen on the own clock
+tree check, cost the models' window about 5 ps more than three would have.
+A scratch script read the ``vclk`` register clock pins of run 32's final
+database with the ``func`` SDC at SS: the earliest early arrival is 273.0
+ps (``u_cluster.slot[5].carry[101]``, with the rest of slot 5's registers
+within 1.5 ps) and the latest late arrival 346.5 ps
+(``u_resolve.slot_half[1].area5[2]``), so the models' ends lie 9.7 and
+11.5 ps under the flat ones. The models are written from the SDC without
+its driving cells, the clock ports' included; whether that accounts for
+the offset was not checked.
 
 Run 31, a clean make of the tree stage's comment commit
 -------------------------------------------------------

@@ -228,9 +228,15 @@ Open, each with its figure in `signoff/pending` where it has a row:
   database the trunk levels in SLVT moved the earliest register (midway
   latency) from 292.0 ps (two levels) to 286.6 (three) and 281.4 (four);
   the ECO stage takes four, which leaves the port registers 5.5 ps under
-  the FF window's top, and three would leave 1.5 ps. The earliest clocked
-  pins behind the models' low end have not been read yet; delay on those
-  branches alone would raise the low end without moving the port registers.
+  the FF window's top, and three would leave 1.5 ps. Read afterwards on
+  run 32's final database with the `func` SDC (scratch script, SS): the
+  earliest early arrival of any `vclk` register clock pin is 273.0 ps
+  (`u_cluster.slot[5].carry[101]` and its neighbours in slot 5) and the
+  latest late one 346.5 ps, so the models' ends (263.3 and 335.0 ps) lie
+  9.7 and 11.5 ps under them. The models are written from the SDC without
+  its driving cells, the clock ports' included, which may account for that
+  offset; this was not checked. Delay on the earliest branches alone would
+  raise the low end without moving the port registers.
 - Hold margin: +4.9 ps in `func`, `capture` and `shift` at FF in run 32's
   sign-off, at a fakeram data input (`u_queue.macro[1]`, `wd_in[109]`),
   against the ECO stage's 10 ps margin (run 28: +5.9 ps). The ECO stage's
