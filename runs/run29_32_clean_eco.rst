@@ -246,4 +246,7 @@ identical byte for byte to run 29's, and its global routing stage gave run
 29's figures (routed setup -50.2 ps and hold -6.4 ps, repaired +9.8 and
 +9.3 ps, 160,084 instances; 3487 s, paused for about 20 minutes while run
 32 routed). It was stopped during global routing once, when memory and
-swap ran full, and was in its routing stage when this record was written.
+swap ran full. Its routing stage ended with run 29's wire length and via
+count (996,126 um, 1,489,246 vias, 0 violations; 5525 s, of which 27
+minutes paused while CI ran), and it was in its repair stage when this
+record was last changed.

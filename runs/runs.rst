@@ -938,3 +938,12 @@ use global-route parasitics, and their overflow is the global router's.
      - n/a
      - drc 3 of 3
      - own checks pass but the models' window (6.7 ps under its low end at SS, 6.3 ps at FF); clock tree 336.3 ps, port registers inside at SS and FF; ir 1.11% (VDD) and 0.76% (VSS); 69.95 mW
+   * - 31
+     - 8473dfd and 8beb10f (clean clone)
+     - detailed routing (routing stage)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 violations
+     - 996,126 um, 1,489,246 vias, as run 29; 5525 s at 10 threads with 27 minutes paused during CI, 48.9 GB peak

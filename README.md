@@ -23,9 +23,10 @@ changed. The commits after df0caff change only comments in flow scripts
 (8473dfd in the tree stage's, 55275cb in the slew swap stage's) and
 documents; make's stamps count the scripts' text, so a `make signoff` of
 main builds again from the tree stage. Run 31, a clean make of those
-scripts, wrote tree-stage databases identical byte for byte to run 29's
-and a global route with run 29's figures; it was in its routing stage when
-this commit was made.
+scripts, wrote tree-stage databases identical byte for byte to run 29's,
+a global route with run 29's figures and a detailed route with run 29's
+wire length and via count (996,126 um, 1,489,246 vias, 0 violations); it
+was in its repair stage when this commit was made.
 
 Release 1.0 (tag `v1.0`, commit c972916, SIGNOFF PASS in run 25) is the
 last release. Main carries these changes after it:
@@ -212,8 +213,10 @@ Open, each with its figure in `signoff/pending` where it has a row:
   Run 31 is that build from a clean clone at 10 threads: its synthesized
   netlist and its placed, scan and tree databases are identical byte for
   byte to run 29's, its global routing stage gave run 29's figures (setup
-  +9.8 ps, hold +9.3 ps, 160,084 instances), and it was in its routing
-  stage when this commit was made. Whether it gives back run 32's views
+  +9.8 ps, hold +9.3 ps, 160,084 instances), its routing stage run 29's
+  wire length and via count (996,126 um, 1,489,246 vias, 0 violations;
+  5525 s with 27 minutes paused during CI), and it was in its repair stage
+  when this commit was made. Whether it gives back run 32's views
   (sign-off's `rebuilt`) is not known until it ends.
 - The `func` models' `vclk` insertion window (own hand-off check): run 32's
   models put the earliest clocked pin's early arrival at 263.3 ps at SS and
